@@ -1,0 +1,165 @@
+Imbabura-LRJ interface
+======================
+
+The block has two clock domains. The core domain on ``clk`` (900 MHz) holds
+the framer, the sequencer, the twelve tiles and the output stage. The fabric
+domain on ``hclk`` (200 MHz, asynchronous to ``clk``) holds the AHB-Lite
+slave and its registers. Every input is sampled on the rising edge of its
+clock and every output comes from a register, except ``hreadyout`` and
+``hresp``, which are constant.
+
+Top-level ports
+---------------
+
+=================  ====  =====  ======  =================================================
+Port               Dir   Width  Clock   Meaning
+=================  ====  =====  ======  =================================================
+clk                in    1      clock   core clock
+rst_n              in    1      clk     core reset, active low, synchronous
+cons0_valid        in    1      clk     stream 0 word valid
+cons0_last         in    1      clk     last word of the event on stream 0
+cons0_data         in    80     clk     stream 0 word, two constituent slots
+cons1_valid        in    1      clk     stream 1 word valid
+cons1_last         in    1      clk     last word of the event on stream 1
+cons1_data         in    80     clk     stream 1 word
+jet_valid          out   1      clk     output word valid
+jet_last           out   1      clk     the word is the event's trailer
+jet_data           out   64     clk     jet or trailer word
+scan_en            in    1      --      scan shift enable, static in functional mode
+scan_in            in    16     clk     core scan chain inputs, 0 to 7 row 0, 8 to 15 row 1
+scan_out           out   16     clk     core scan chain outputs
+hclk               in    1      clock   fabric clock
+hresetn            in    1      hclk    fabric reset, active low, synchronous
+hsel               in    1      hclk    AHB-Lite slave select
+haddr              in    12     hclk    byte address
+htrans             in    2      hclk    transfer type
+hwrite             in    1      hclk    write
+hsize              in    3      hclk    transfer size
+hwdata             in    32     hclk    write data
+hready             in    1      hclk    previous transfer complete
+hreadyout          out   1      hclk    always 1: no wait states
+hresp              out   1      hclk    always 0: OKAY
+hrdata             out   32     hclk    read data
+hscan_in           in    1      hclk    fabric scan chain input
+hscan_out          out   1      hclk    fabric scan chain output
+=================  ====  =====  ======  =================================================
+
+``cons0_last`` and ``cons1_last`` are read only with their ``valid``.
+Stream 0 is meant to carry sectors 0 to 5 and stream 1 sectors 6 to 11, but
+the framer routes each slot by its sector field, whichever stream it comes on.
+The scan ports are inert in the RTL (``scan_out`` and ``hscan_out`` read 0)
+and are connected when the chains are stitched.
+
+Tile ports
+----------
+
+All tile ports are on ``clk``. Each pass-through output comes from exactly one
+register, so every stream takes exactly one cycle per tile.
+
+================  ====  =====  ===============================================
+Port              Dir   Width  Meaning
+================  ====  =====  ===============================================
+clk               in    1      core clock
+scan_en           in    1      scan shift enable
+rst_in_n          in    1      core reset from the west, active low
+rst_out_n         out   1      ``rst_in_n`` delayed by one cycle
+sector_in         in    4      the tile's own sector, static
+sector_out        out   4      ``sector_in + 1``, registered
+cons_in_valid     in    1      row stream word valid
+cons_in_data      in    80     row stream word
+cons_out_valid    out   1      ``cons_in_valid`` delayed by one cycle
+cons_out_data     out   80     ``cons_in_data`` delayed by one cycle
+jet_in_valid      in    1      jet stream word valid
+jet_in_data       in    64     jet stream word
+jet_out_valid     out   1      jet stream word valid, with this tile's words added
+jet_out_data      out   64     jet stream word
+scan_in           in    8      scan chain inputs
+scan_out          out   8      scan chain outputs
+================  ====  =====  ===============================================
+
+The top ties ``sector_in`` of the first tile of row 0 to 0 and of row 1 to 6,
+and ``jet_in_valid`` of both first tiles to 0. A tile's own reset is its
+registered ``rst_in_n``, so the reset reaches the tiles of a row one cycle
+apart, just as the streams do.
+
+Registers
+---------
+
+Registers are 32 bits wide at word-aligned byte addresses. ``haddr[1:0]`` is
+ignored. Writes with ``hsize`` other than 2 (word) are ignored, and reads
+return the whole word. An unmapped address reads 0 and ignores writes. Every
+transfer completes with OKAY and no wait state.
+
+=======  ===============  ====  =========  ================================================
+Offset   Name             Type  Reset      Contents
+=======  ===============  ====  =========  ================================================
+0x000    ID               RO    0x4C524A31 block identifier
+0x004    JET_THRESHOLD    RW    0x00000050 15:0 jet threshold in pt units (20 GeV)
+0x008    R2               RW    0x0000CD2C 20:0 square of the clustering radius, in (pi/720)^2 units (R = 1.0)
+0x00C    BAND             RW    0x00000078 7:0 overlap band in phi units; a write above 240 stores 240
+0x010    STATUS           RO    0          sticky flags since the core reset: 0 early event, 1 unpaired event, 2 words dropped, 3 FIFO overflow, 4 slot cleared
+0x014    EVENTS_ACCEPTED  RO    0          15:0 accepted events, saturating
+0x018    EVENTS_ABORTED   RO    0          15:0 unpaired and early events, saturating
+0x01C    WORDS_DROPPED    RO    0          15:0 words dropped beyond N_WORDS, misaligned, or at a full FIFO, saturating
+0x020    SLOTS_CLEARED    RO    0          15:0 input slots cleared for a sector of 12 to 15, saturating
+=======  ===============  ====  =========  ================================================
+
+The RW registers are held in the fabric domain and copied to the core domain
+through a handshake. The header of each event takes a snapshot of the core
+domain's copy, converting R2 to the distance code. A write reaches the core
+copy within 4 ``hclk`` cycles and 3 ``clk`` cycles after its data phase. A
+header taken before that uses the old value, and one taken after uses the new
+value. A second write while a copy is in flight is sent after it, so the last
+written value always arrives.
+
+The status registers (STATUS and the counters) are counted in the core domain.
+The core domain sends a snapshot of all of them through a handshake, one
+snapshot after another. A read returns the latest snapshot that has arrived,
+so values read together were taken in the same ``clk`` cycle, and a read
+while a counter moves returns either its value before or after the change,
+never a torn value.
+
+Resets
+------
+
+Each domain has its own synchronous reset, driven by the chip's reset
+controller and deasserted in step with its own clock. The other domain keeps
+running while one is in reset. No port accepts a transfer while the logic
+behind it is in reset.
+
+Core reset (``rst_n`` low) empties the framer, the row FIFOs, the tiles and
+the output stage, and clears the event number and the status counters. The
+core domain's copy of the configuration is not cleared: it holds the values
+last written. ``jet_valid`` is low during the reset and until the first jet
+or trailer of a new event. The stream ports accept a word at the first rising
+edge of ``clk`` at which ``rst_n`` is sampled high. The reset reaches the
+tiles of a row one cycle per tile, and the output stage's side of each row
+leaves reset together with the last tile of that row, so words that follow
+the reset wave always find the logic out of reset.
+
+Fabric reset (``hresetn`` low) returns the RW registers to their reset values
+in both domains, and empties the status snapshot. Events in flight keep the
+configuration they took at their header. The AHB slave accepts a transfer
+whose address phase is sampled at the first rising edge of ``hclk`` at which
+``hresetn`` is high, because the address-phase and response registers take
+``hresetn`` directly, with no register in between.
+
+Concurrent events
+-----------------
+
+=====================================================  ===================================================
+Case                                                   Outcome
+=====================================================  ===================================================
+AHB write to a parameter in the cycle a header         the header keeps the old value; see Registers
+takes its snapshot
+Both streams' ``last`` words in one cycle              a normal close; stream 0's word comes first
+``last`` on one stream only, the other late by         abort trailer, counted as unpaired; the late
+more than ``T_PAIR``                                   stream's words go to the next event
+An extra ``last`` on one stream                        that stream's later words in the event are
+                                                       dropped as misaligned
+Event closing less than ``T_EVENT`` after the          abort trailer, counted as early; no output
+previous accepted one
+A tile's jet meets an occupied jet slot                the tile waits for the next free cycle
+Both rows' jets reach the output stage in one cycle    taken in turn; the order within an event is free
+A status read while a counter moves                    value before or after the change; see Registers
+=====================================================  ===================================================

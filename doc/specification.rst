@@ -1,0 +1,365 @@
+Imbabura-LRJ specification
+==========================
+
+Imbabura-LRJ reclusters small-radius jets into large-radius jets with the
+anti-kT algorithm for the Level-1 correlator. Twelve identical hardened tiles
+(``lrj_tile``) each cluster one 30-degree phi sector, so the array covers the
+full ring. The top level (``lrj_top``) frames the two input streams, sequences
+events, holds the AHB-Lite register block and merges the jets into one output
+stream. The core clock ``clk`` runs at 900 MHz (period 1.111 ns) and the
+fabric clock ``hclk`` at 200 MHz.
+
+This document is the reference for the function, the arithmetic and the cycle
+budgets. Ports, registers and reset behaviour are given in the interface
+description (``doc/interface.rst``). The model package ``lrj_model_pkg`` is the
+executable form of the sections on arithmetic and function, and the RTL must
+match it bit for bit.
+
+Parameters
+----------
+
+=========  =====================================================  =====
+Name       Meaning                                                Value
+=========  =====================================================  =====
+K          constituents per tile and event, ``lrj_pkg::K``        12 to 16, set by the first synthesis
+S          cycles per clustering step                             16
+B          exponent bias of the distance format                   36
+N_WORDS    data words accepted per input stream and event         48
+T_EVENT    minimum spacing of accepted events, in ``clk`` cycles  405
+T_PAIR     pairing window of the two streams' last words          200
+=========  =====================================================  =====
+
+Data formats
+------------
+
+Constituent slot
+~~~~~~~~~~~~~~~~
+
+A constituent occupies a 40-bit slot.
+
+=======  ======  =====================================================
+Bits     Field   Meaning
+=======  ======  =====================================================
+15:0     pt      transverse momentum, unsigned, 0.25 GeV per LSB; 0 marks an empty slot
+25:16    eta     pseudorapidity, two's complement, pi/720 per LSB
+35:26    phi     azimuth local to the slot's sector, two's complement, pi/720 per LSB
+39:36    sector  phi sector, 0 to 11
+=======  ======  =====================================================
+
+A sector spans local phi -60 to +59. Sector ``s`` is centred on global phi
+``120 s`` (global phi counts 0 to 1439 around the ring), so a local phi ``p``
+in sector ``s`` has the global phi ``(120 s + p) mod 1440``.
+
+A stream word is 80 bits: slot 0 in bits 39:0 and slot 1 in bits 79:40.
+
+Row stream control words
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the array each row stream carries, per event, a header word, data
+words and a trailer word. A word whose bits 39:36 read 15 is a control word.
+The framer clears every input slot with a sector of 12 to 15, so data words
+never look like control words.
+
+=======  ==================  ==========================================
+Bits     Header              Trailer
+=======  ==================  ==========================================
+7:0      event number        event number
+8        0                   abort: the event is discarded
+31:9     0                   0
+35:32    1                   2
+39:36    15                  15
+55:40    jet threshold       0
+71:56    R2, distance code   0
+79:72    overlap band        0
+=======  ==================  ==========================================
+
+A tile ignores a control word of any other type. The overlap band is in local
+phi units and lies between 0 and 240.
+
+Jet stream words
+~~~~~~~~~~~~~~~~
+
+The tiles of a row pass one 64-bit jet stream from west to east. Each word is
+a jet or a tile summary.
+
+=======  =======================  ========================================
+Bits     Jet (type 0)             Summary (type 1)
+=======  =======================  ========================================
+15:0     pt                       7:0 jets found, 15:8 constituents dropped
+25:16    eta                      23:16 jets dropped, 25:24 zero
+35:26    phi in the tile's frame  0
+39:36    tile sector              tile sector
+43:40    owner sector             0
+48:44    constituent count        0
+56:49    event number             event number
+57       0                        1
+63:58    0                        0
+=======  =======================  ========================================
+
+Output words
+~~~~~~~~~~~~
+
+The top's output word on ``jet_data`` is a jet while ``jet_last`` is low and
+the event's trailer while it is high.
+
+=======  ==========================  =========================================
+Bits     Jet                         Trailer
+=======  ==========================  =========================================
+15:0     pt                          7:0 event number, 15:8 jets output
+25:16    eta                         23:16 constituents dropped by the tiles
+36:26    global phi, 0 to 1439       31:24 jets dropped by the tiles
+40:37    sector                      63:32 zero
+45:41    constituent count
+53:46    event number
+63:54    0
+=======  ==========================  =========================================
+
+The trailer's counts are sums over the twelve tiles, saturating at 255.
+
+Arithmetic
+----------
+
+All arithmetic is exact integer arithmetic on the widths given. "Truncate"
+means rounding toward zero.
+
+Distance code
+~~~~~~~~~~~~~
+
+A distance is a 16-bit unsigned float: exponent code ``e`` in bits 15:10 and
+mantissa ``m`` in bits 9:0, with a hidden one. For ``e > 0`` the value is
+``(1 + m/1024) * 2^(e - B)`` with ``B = 36``. The code 0 is zero, and no other
+code with ``e = 0`` is produced. The largest distance is 0xFFFE. The code
+0xFFFF is never a distance: it marks a masked candidate. The format is
+monotonic, so distances are compared as unsigned 16-bit integers.
+
+Conversion of an unsigned integer ``n`` (up to 21 bits): 0 gives 0. Otherwise
+``E = floor(log2 n)``, ``e = E + B`` and ``m = floor(n * 2^(10 - E)) - 1024``
+(the ten bits below the leading one, zero-filled on the right).
+
+Product of two codes ``a`` and ``b``: if either is 0 the product is 0.
+Otherwise ``P = (1024 + m_a) * (1024 + m_b)``. If ``P >= 2^21`` then
+``m = floor(P / 2^11) - 1024`` and ``e = e_a + e_b - B + 1``, else
+``m = floor(P / 2^10) - 1024`` and ``e = e_a + e_b - B``. A result with
+``e <= 0`` is 0. A result with ``e > 63``, or equal to 0xFFFF, saturates to
+0xFFFE.
+
+Weight table
+~~~~~~~~~~~~
+
+The weight of a constituent is ``1/pt^2`` as a distance code, read from a
+64-entry table indexed by the normalised pt. For ``pt >= 1`` let
+``p = floor(log2 pt)`` and let ``f`` be the six bits below the leading one of
+pt (zero-filled on the right when ``p < 6``). The table holds, for each
+``f``, the conversion of ``q(f) = floor(2^34 / (64 + f)^2)``, which lies
+between ``2^20`` and ``2^22``. The weight is that code with
+``22 + 2p`` subtracted from its exponent field. For ``pt = 1`` the weight is
+1.0 (code ``B << 10``). A weight never underflows, since ``p <= 15``.
+
+Reciprocal table
+~~~~~~~~~~~~~~~~
+
+The merge divides by the unsaturated 17-bit sum ``s = pt_i + pt_j``. Let
+``r = floor(log2 s)`` and let ``g`` be the eight bits below the leading one
+of ``s`` (zero-filled on the right when ``r < 8``). The 256-entry table holds
+the 12-bit value ``R(g) = floor((2^20 - 1) / (256 + g))``, and
+``1/s`` is taken as ``R(g) / 2^(12 + r)``.
+
+Distances
+~~~~~~~~~
+
+For rows ``i`` and ``j`` of the working array, with eta and phi in the tile's
+frame, ``deta = eta_i - eta_j`` and ``dphi = phi_i - phi_j`` (11 bits, signed)
+and ``dR2 = deta^2 + dphi^2`` (21 bits, unsigned).
+
+- Pair distance: ``d_ij = product(min(w_i, w_j), conversion(dR2))``, where the
+  minimum compares the two weight codes as unsigned integers.
+- Beam distance: ``d_iB = product(w_i, R2)``, with ``R2`` the header's code.
+
+Merge
+~~~~~
+
+Rows ``i < j`` merge into row ``i``:
+
+- ``s = pt_i + pt_j`` (17 bits); the stored pt is ``min(s, 65535)``.
+- For ``x`` in eta and phi: ``delta = x_j - x_i`` (11 bits, signed),
+  ``mag = floor(pt_j * |delta| * R(g) / 2^(12 + r))``, limited to ``|delta|``,
+  and ``x_new = x_i + sign(delta) * mag``. The result depends only on
+  differences, so two tiles whose frames differ by 120 units reach results
+  that differ by exactly 120 units. The limit keeps ``x_new`` between ``x_i``
+  and ``x_j``, because the truncated table can give a quotient slightly above
+  the true one.
+- The weight is looked up afresh from the stored pt.
+- The row's sector is the sector of the harder row: that of row ``i`` when
+  ``pt_i >= pt_j``, else that of row ``j``.
+- The constituent count is the sum of the two counts.
+
+Tile function
+-------------
+
+Capture
+~~~~~~~
+
+Every word of the row stream passes through the tile unchanged. Between a
+header and a trailer, the tile captures constituents into a buffer of K
+entries. A header opens capture: it empties the buffer, clears the dropped
+count and latches the event number, threshold, R2 and band. Data words that
+arrive while capture is closed are ignored.
+
+Each slot of a data word is examined, slot 0 before slot 1. A slot is a
+candidate when its pt is not 0 and its sector ``s`` lies within two sectors of
+the tile's own sector ``t`` around the ring. With ``d`` the ring difference
+``s - t`` mapped to -6 to +5, the slot's phi in the tile's frame is
+``phi + 120 d``. A candidate is captured when that phi lies between
+``-60 - band`` and ``59 + band``. Its eta is kept as is, and its weight is
+computed from its pt. A constituent whose sector is the tile's own is an own
+constituent, and the others are band constituents.
+
+Captured constituents fill the buffer in arrival order. When the buffer is
+full, an own constituent evicts the most recent band entry: the entries after
+it move down one place and the new constituent is appended. A band
+constituent that finds the buffer full, or an own constituent that finds no
+band entry, is refused. The dropped count (8 bits, saturating) counts every
+refused and every evicted constituent.
+
+A trailer closes capture. Without the abort bit it hands the buffer and the
+event's parameters to the clustering engine. With the abort bit the event is
+discarded and the tile sends nothing for it. The engine must be idle when a
+trailer arrives. The sequencer's spacing of accepted events guarantees this,
+and the tile's behaviour is not defined otherwise.
+
+Clustering
+~~~~~~~~~~
+
+The working array has K rows. Row ``n`` holds the ``n``-th captured
+constituent (pt, eta and phi in the tile's frame, weight, sector, constituent
+count 1) and is active. Rows beyond the captured count are inactive.
+
+The candidates are numbered: beams ``0`` to ``K-1`` (beam ``i`` belongs to
+row ``i``), then the ``K(K-1)/2`` pairs ``(i, j)`` with ``i < j`` in
+row-major order: ``(0,1), (0,2), ..., (0,K-1), (1,2), ...``. A beam is
+active while its row is; a pair while both rows are. An inactive candidate
+reads 0xFFFF.
+
+The engine runs exactly K steps. Each step finds the smallest candidate, with
+ties going to the lowest number.
+
+- Winner 0xFFFF: an empty step, which changes nothing.
+- Winner pair ``(i, j)``: the rows merge into row ``i``, row ``j`` becomes
+  inactive, and the distances of row ``i`` (its beam and every pair that
+  contains ``i``) are recomputed.
+- Winner beam ``i``: row ``i`` becomes inactive. If its pt is above the
+  threshold (``pt > threshold``) it is a jet: an owned jet when its sector is
+  the tile's own sector, else a band jet.
+
+K steps are always enough, since each non-empty step removes one active row.
+
+Jet output
+~~~~~~~~~~
+
+The tile sends at most four jets for an event. Owned jets take the four
+places first, in the order in which they are found. Band jets wait in a
+queue of four, earliest kept, and fill the places that owned jets leave free
+once the last step is done. An owned jet is sent as soon as it is found. The
+band jets follow the last step, in the order in which they were found, and
+the summary word comes last. Jets found counts every jet of the event, owned
+and band. Jets dropped counts those that were not sent.
+
+A tile inserts a word into the jet stream only in a cycle whose incoming jet
+word is not valid, so words from tiles further west pass unchanged and a
+tile's own words wait for a free cycle.
+
+Top function
+------------
+
+Framer and sequencer
+~~~~~~~~~~~~~~~~~~~~
+
+Row 0 carries sectors 0 to 5, and row 1 sectors 6 to 11. A row receives every
+constituent of its own sectors and of the two sectors on either side of them:
+sectors 10, 11, 0 to 5, 6 and 7 for row 0, and sectors 4, 5, 6 to 11, 0 and 1
+for row 1. A slot is eligible for a row when its pt is not 0 and its sector
+is in that set.
+
+Every input slot whose sector is 12 to 15 is cleared to zero and counted.
+For each input word the framer sends, to each row, a copy of the word with
+the slots that are not eligible for that row cleared to zero. A copy with no
+eligible slot is not sent. The copies are sent in one global order: input
+cycle first, then stream 0 before stream 1. Both rows therefore see shared
+constituents in the same relative order, which makes both tiles break ties
+the same way.
+
+An event opens with the first valid word on either stream while no event is
+open. The framer then sends a header to both rows, with the next event number
+(8 bits, counting every opened event from 0 after a core reset) and the
+current configuration. Each stream's part of the event ends with its word
+that has ``last`` set. The event closes when both parts have ended:
+
+- Normally both ``last`` words come within ``T_PAIR`` cycles of each other,
+  in either order or in the same cycle. The framer sends a trailer.
+- If the second ``last`` does not come within ``T_PAIR`` cycles of the
+  first, the event closes ``T_PAIR`` cycles after the first ``last`` with an
+  abort trailer, and is counted as unpaired. The stream that has not ended
+  continues with the next event.
+- An event that closes less than ``T_EVENT`` cycles after the previous
+  accepted event closed is closed with an abort trailer and counted as
+  early. Closing time is the cycle of the later ``last``.
+
+Only the first ``N_WORDS`` words of each stream's part are sent; later words
+are dropped and counted, though their ``last`` still ends the part. A word on
+a stream whose part has ended while the event is still open is dropped and
+counted as misaligned.
+
+Each row has a FIFO of 64 words between the framer and the row's first tile.
+A word that finds the FIFO full is dropped and counted. The depth holds an
+event of ``N_WORDS`` words on each stream that are all eligible for both
+rows, sent back to back, when the previous event's words have left the FIFO.
+
+Output stage
+~~~~~~~~~~~~
+
+Each row's jet stream leaves the row's last tile into a FIFO of 32 words.
+A jet whose owner sector differs from its tile sector is dropped: it is a
+copy that a neighbouring tile owns. Kept jets leave on ``jet_*`` with the
+global phi, taken from both rows in turn, so their order within an event is
+free. A summary word is consumed and added to the event's counts. Once the
+summary words of all six tiles of both rows have arrived and every kept jet
+of the event has left, the output stage sends the event's trailer with
+``jet_last`` high.
+
+Clustering over the full ring
+-----------------------------
+
+With a band of at least the clustering radius, the sectorized result must
+equal anti-kT over the full ring with the same arithmetic (constituents in
+the framer's global order, phi taken in a frame centred on the hardest
+constituent's sector), provided that no tile's buffer overflows and no tile
+exceeds four owned jets. The model checks this on its own cases, and every
+jet is then found exactly once.
+
+Cycle budgets
+-------------
+
+A step takes S = 16 cycles on a fixed schedule, whatever its outcome.
+
+=========  ======  ===================================================
+Stage      Cycles  Work
+=========  ======  ===================================================
+Search     3       masked leaves and the comparator tree
+Select     1       winner decoded to ``(i, j)`` or ``(i, beam)``
+Merge      4       pt sum, reciprocal, weighted eta and phi, new weight
+Distance   5       row ``i`` against every column
+Write      1       row and distances of ``i``, active flags
+Spare      2       margin for the timing closure of the loop
+=========  ======  ===================================================
+
+After a trailer the tile loads the working array (1 cycle) and fills the
+distance array row by row (K + 5 cycles), then runs K steps. The tile is
+busy for ``K + 6 + 16 K`` cycles of each event, 227 cycles at K = 13 and 278
+at K = 16, against the event period of 405 cycles.
+
+From an event's last input word to its trailer on ``jet_*`` the budget is
+about 5 cycles of framer, up to 50 cycles for the row FIFO to drain, 6 tile
+hops, ``K + 6`` cycles of load and fill, ``16 K`` cycles of steps, about 10
+cycles for the last tile's band jets and summary, and up to 50 cycles for the
+output stage. That is ``127 + 17 K`` cycles, 348 at K = 13 and 399 at
+K = 16, against the limit of 450.
