@@ -45,6 +45,8 @@ hscan_out          out   1      hclk    fabric scan chain output
 =================  ====  =====  ======  =================================================
 
 ``cons0_last`` and ``cons1_last`` are read only with their ``valid``.
+``jet_last`` and ``jet_data`` read 0 while ``jet_valid`` is low, and
+``hrdata`` reads 0 outside the data phase of a read.
 Stream 0 is meant to carry sectors 0 to 5 and stream 1 sectors 6 to 11, but
 the framer routes each slot by its sector field, whichever stream it comes on.
 The scan ports are inert in the RTL (``scan_out`` and ``hscan_out`` read 0)
@@ -76,6 +78,11 @@ jet_out_data      out   64     jet stream word
 scan_in           in    8      scan chain inputs
 scan_out          out   8      scan chain outputs
 ================  ====  =====  ===============================================
+
+``cons_out_data`` is ``cons_in_data`` of the cycle before, whether valid or
+not. ``jet_out_valid`` and ``jet_out_data`` are the inputs of the cycle
+before, except in a cycle after ``jet_in_valid`` was low in which the tile
+sends a word of its own.
 
 The top ties ``sector_in`` of the first tile of row 0 to 0 and of row 1 to 6,
 and ``jet_in_valid`` of both first tiles to 0. A tile's own reset is its

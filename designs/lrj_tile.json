@@ -1,0 +1,62 @@
+{
+  "top": "lrj_tile",
+  "files": [
+    "rtl/lrj_pkg.sv",
+    "rtl/lrj_clock_gate.sv",
+    "rtl/lrj_tile_stream.sv",
+    "rtl/lrj_capture.sv",
+    "rtl/lrj_cluster_array.sv",
+    "rtl/lrj_dist_array.sv",
+    "rtl/lrj_min_tree.sv",
+    "rtl/lrj_merge.sv",
+    "rtl/lrj_dist_unit.sv",
+    "rtl/lrj_step_ctrl.sv",
+    "rtl/lrj_jet_queue.sv",
+    "rtl/lrj_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_in_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lrj_tile_tb",
+    "files": [
+      "model/lrj_model_pkg.sv",
+      "tb/lrj_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=directed",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lrj_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lrj_tile/setup.tcl",
+    "sdc": [
+      "constraints/lrj_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
