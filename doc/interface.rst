@@ -97,19 +97,19 @@ ignored. Writes with ``hsize`` other than 2 (word) are ignored, and reads
 return the whole word. An unmapped address reads 0 and ignores writes. Every
 transfer completes with OKAY and no wait state.
 
-=======  ===============  ====  =========  ================================================
-Offset   Name             Type  Reset      Contents
-=======  ===============  ====  =========  ================================================
-0x000    ID               RO    0x4C524A31 block identifier
-0x004    JET_THRESHOLD    RW    0x00000050 15:0 jet threshold in pt units (20 GeV)
-0x008    R2               RW    0x0000CD2C 20:0 square of the clustering radius, in (pi/720)^2 units (R = 1.0)
-0x00C    BAND             RW    0x00000078 7:0 overlap band in phi units; a write above 240 stores 240
-0x010    STATUS           RO    0          sticky flags since the core reset: 0 early event, 1 unpaired event, 2 words dropped, 3 FIFO overflow, 4 slot cleared
-0x014    EVENTS_ACCEPTED  RO    0          15:0 accepted events, saturating
-0x018    EVENTS_ABORTED   RO    0          15:0 unpaired and early events, saturating
-0x01C    WORDS_DROPPED    RO    0          15:0 words dropped beyond N_WORDS, misaligned, or at a full FIFO, saturating
-0x020    SLOTS_CLEARED    RO    0          15:0 input slots cleared for a sector of 12 to 15, saturating
-=======  ===============  ====  =========  ================================================
+=======  ===============  ====  ==========  ================================================
+Offset   Name             Type  Reset       Contents
+=======  ===============  ====  ==========  ================================================
+0x000    ID               RO    0x4C524A31  block identifier
+0x004    JET_THRESHOLD    RW    0x00000050  15:0 jet threshold in pt units (20 GeV)
+0x008    R2               RW    0x0000CD2C  20:0 square of the clustering radius, in (pi/720)^2 units (R = 1.0)
+0x00C    BAND             RW    0x00000078  7:0 overlap band in phi units; a write above 240 stores 240
+0x010    STATUS           RO    0           sticky flags since the core reset: 0 early event, 1 unpaired event, 2 words dropped, 3 FIFO overflow, 4 slot cleared
+0x014    EVENTS_ACCEPTED  RO    0           15:0 accepted events, saturating
+0x018    EVENTS_ABORTED   RO    0           15:0 unpaired and early events, saturating
+0x01C    WORDS_DROPPED    RO    0           15:0 words dropped beyond N_WORDS, misaligned, or at a full FIFO, saturating
+0x020    SLOTS_CLEARED    RO    0           15:0 input slots cleared for a sector of 12 to 15, saturating
+=======  ===============  ====  ==========  ================================================
 
 The RW registers are held in the fabric domain and copied to the core domain
 through a handshake. The header of each event takes a snapshot of the core

@@ -11,7 +11,7 @@ fabric clock ``hclk`` at 200 MHz.
 
 This document is the reference for the function, the arithmetic and the cycle
 budgets. Ports, registers and reset behaviour are given in the interface
-description (``doc/interface.rst``). The model package ``lrj_model_pkg`` is the
+description. The model package ``lrj_model_pkg`` is the
 executable form of the sections on arithmetic and function, and the RTL must
 match it bit for bit.
 

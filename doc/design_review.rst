@@ -1,0 +1,254 @@
+Design review
+=============
+
+The plan of Imbabura-LRJ was reviewed before any design work began. The
+reviewers had no part in the plan and were given only the requirements and the
+plan. They worked concrete cases through it, recomputed its budgets and
+reported only faults that they could show with a failing case. Each finding was
+fixed in the plan before the specification was written from it, and each one
+is covered by a test or a run.
+
+The model shares the tiles' sectorized arithmetic, so a bench that compares the
+RTL against the model alone would pass on DR-1 to DR-5. The model therefore
+also runs anti-kT over the full ring with the same arithmetic, and the model
+test compares the two results.
+
+A status of planned means that the test or run has not landed yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - Band 120. Tile 1 sees two 200 GeV pairs in sectors 0 and 2, all far
+       apart, and one 50 GeV constituent of its own sector. Four band jets
+       fill the queue and the 50 GeV jet is dropped. The output stage then
+       drops the four band jets as copies, so the 50 GeV jet is lost.
+     - serious
+     - The tile decides ownership. Owned jets take the four queue places
+       first and replace queued band jets.
+     - Top bench case with these constituents. The 50 GeV jet appears exactly
+       once.
+     - planned
+   * - DR-2
+     - Two 25 GeV constituents at phi 115 (sector 0) and 125 (sector 1).
+       Tile 0 rounds the merged axis to local 59 and tile 1 to local -60, and
+       both keep the jet. About 0.2% of pairs within 30 units of a sector edge
+       were kept twice or not at all.
+     - serious
+     - The merge is computed as an offset from row i, so frames 120 units
+       apart give results exactly 120 units apart. Ownership no longer
+       depends on the axis (DR-4).
+     - Top bench case with this pair gives one jet. The model test checks
+       pairs near every edge for identical axes in both frames.
+     - planned
+   * - DR-3
+     - Band 240. X (100 GeV, phi 720) lies at equal distance from A and B
+       (20 GeV, phi 530 and 910). Tile 5 numbers them A, X, B and tile 6 X,
+       B, A, so the tiles merge X with different partners and X is output
+       twice or lost.
+     - serious
+     - The framer sends every constituent to both rows in one global order.
+       Shared constituents keep their relative order, and every tile breaks
+       a tie the same way.
+     - Top bench case with these three gives one 120 GeV jet.
+     - planned
+   * - DR-4
+     - Band 240, R 200. E (400 GeV, phi -150), D (10 GeV, phi 20) and J
+       (50 GeV, phi 130). Tile 0 keeps E+D outside its sector and drops J by
+       its axis. Tile 1 cannot see E, merges D and J to an axis in sector 0
+       and drops it. J is lost.
+     - serious
+     - A jet belongs to the tile of its hardest constituent's sector. Each row
+       carries that sector, and a merged row takes it from the harder row.
+     - Top bench case with these three, in which J appears once. The model
+       test compares against anti-kT over the full ring.
+     - planned
+   * - DR-5
+     - Band 240. Soft band constituents fill tile 2's buffer of K entries
+       before a 100 GeV constituent of its own sector arrives. Tile 2 refuses
+       it, tiles 3 and 4 find the jet, and the output stage drops both
+       copies.
+     - serious
+     - When the buffer is full, an own constituent evicts the most recent
+       band entry and arrival order is kept.
+     - Tile bench case with this order checks the eviction in the summary's
+       dropped count. Top bench case checks that the 100 GeV jet appears once.
+     - planned
+   * - DR-6
+     - One constituent, K 16. Once it is finalized in step 1 every candidate
+       is masked and reads 0xFFFF, all 136 tie, beam 0 wins and the stale row
+       is finalized again in steps 2 to 16. With no constituents the array
+       holds old or unknown data.
+     - serious
+     - 0xFFFF is reserved for a masked candidate and real distances saturate
+       at 0xFFFE. A step whose winner is 0xFFFF is empty and writes nothing.
+     - Tile bench cases with 0, 1 and K constituents, and one with saturated
+       distances. Four-state reset simulation with no unknown on the jet
+       outputs.
+     - planned
+   * - DR-7
+     - Band 240, 60 dense words per stream, S 20. About 40 words of copies
+       follow a row's own words and the trailer leaves the framer 40 cycles
+       late, for 91 + 320 + 40 = 451 cycles. The copy FIFOs would need 6,880
+       flops.
+     - serious
+     - At most 48 words per input stream and event are accepted, and later
+       words are dropped and counted. S is fixed at 16. The budget is now
+       127 + 17 K cycles (see R2-1).
+     - Top bench worst-case run with 48 dense words per stream, band 240 and
+       K jets per tile. ``latency_cycles`` must be at most 450.
+     - planned
+   * - DR-8
+     - ``hresetn`` is released synchronously and the manager starts a write in
+       the next cycle. A reset synchronizer holds the register block in reset
+       for two more cycles while ``hreadyout`` is high, so the write completes
+       with OKAY and is lost.
+     - serious
+     - Each domain takes its own reset directly as a timed synchronous input.
+       Only the copy that enters the other domain passes a synchronizer.
+     - Top bench case with an AHB write and read in the first cycle after
+       ``hresetn`` rises, and a stream word in the first cycle after ``rst_n``
+       rises.
+     - planned
+   * - DR-9
+     - Shift mode at FF. The last scan flop of r0_c2 drives the first scan
+       flop of r0_c3 over about 2 um on another clock branch. Its clock-to-Q
+       of about 40 ps is short of the 49 ps that hold, uncertainty, derate and
+       pin mismatch need, and the top cannot add buffers between abutted
+       tiles.
+     - serious
+     - A DLLx1 lock-up latch on every tile ``scan_out``, and between the top's
+       chain segments and the tiles.
+     - Sign-off timing in shift mode at the fast corner at both levels. Scan
+       shift simulation through every chain of the routed top.
+     - planned
+   * - DR-10
+     - The plan's own stores need 4,584 flops before the 1,920 pipeline flops
+       of the distance units. The tile has about 7,000 flops and 33,000 cells
+       at K = 16, not 4,700 and 26,000, and both outlines were 45% small.
+     - serious
+     - Counts redone unit by unit, with a tile of about 124 x 69 um and a top
+       of about 790 x 148 um. K is set by the first synthesis to the value
+       whose cell count comes nearest 26,000.
+     - First synthesis record in runs/ with the cell count per unit and the
+       chosen K.
+     - planned
+   * - DR-11
+     - A three-cycle core reset during a jet burst. The output stage leaves
+       reset before the reset wave reaches c5, takes the old jets and summary
+       words, and misframes every later event.
+     - minor
+     - Each row's side of the output stage is reset by that row's last
+       ``rst_out_n``.
+     - Top bench case with a short core reset in mid-traffic followed by
+       clean events.
+     - planned
+   * - DR-12
+     - Two constituents of pT 65535 at eta 300 merge. The saturated sum halves
+       the reciprocal, and eta becomes 600, which wraps to -424.
+     - minor
+     - The reciprocal takes the unsaturated 17-bit sum. Only the stored pT
+       saturates.
+     - Tile bench case that merges saturated pT.
+     - planned
+   * - DR-13
+     - An empty input slot padded with ones reads sector 15, so every tile of
+       the row takes it as a control word and may start clustering a partial
+       event.
+     - minor
+     - The framer clears and counts every input slot whose sector is 12 to 15.
+     - Top bench case with sectors 12 to 15 in input slots, checking the
+       SLOTS_CLEARED count.
+     - planned
+   * - DR-14
+     - The core was sized at 52% of the netlist area. Placement, repair and
+       the clock tree add 8 to 24% on ASAP7, so the routed tile would measure
+       56 to 64%.
+     - minor
+     - Utilization is measured on the placed and routed tile, and the core is
+       sized from 1.15 times the scan netlist's cell area.
+     - Utilization script on the final tile database.
+     - planned
+   * - DR-15
+     - 80 ps of skew in the tile and 20 ps between tile clock pins use the
+       whole 100 ps through the top, which leaves nothing for the top's own
+       port registers at the two ends of the trunk.
+     - minor
+     - Tile skew at most 70 ps, tile clock pins matched to 15 ps, and 15 ps
+       left for the top's own registers.
+     - Clock insertion and skew scripts at the tile and through the top.
+     - planned
+
+Second review
+-------------
+
+A second review of the plan found four more cases. Their fixes are in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R2-1
+     - Band 240, both streams carry 48 words back to back, and every stream 1
+       word has a constituent in sector 6, 7, 10 or 11. Row 0 must then carry
+       48 own words, 48 copies and a header at one word per cycle, so about 49
+       words are still waiting after 48 cycles. Up to 48 words of copies can
+       join a row, not 32, and the 32-word row FIFO overflows.
+     - serious
+     - Row FIFOs of 64 words. The latency budget counts 50 cycles of drain,
+       for 127 + 17 K cycles in all (348 at K = 13).
+     - Top bench worst-case run.
+     - planned
+   * - R2-2
+     - A core reset that ends between the two streams' last words of an
+       event. The ports carry no event number, so the framer pairs the wrong
+       events from then on.
+     - serious
+     - A pairing window of T_PAIR = 200 cycles. An event whose second last
+       word does not arrive within it is aborted as unpaired, so the partial
+       event after the reset is discarded and the events after it are clean.
+     - Top bench core reset run.
+     - planned
+   * - R2-3
+     - The minimum event spacing had no reference point, so a trailer could
+       reach a tile whose engine was still busy.
+     - serious
+     - T_EVENT = 405 cycles between the closes of accepted events, where an
+       event closes at the later of its two last words. An event that closes
+       sooner is aborted and counted as early.
+     - Top bench case with an early event.
+     - planned
+   * - R2-4
+     - A fabric reset that is pipelined inside the register block loses an
+       AHB transfer in the first cycle after the reset.
+     - serious
+     - The AHB address-phase and response registers take ``hresetn``
+       directly.
+     - Top bench DR-8 case.
+     - planned
+
+Not reviewed
+------------
+
+Neither review reached the static IR drop at the real power density, the 10 ps
+match of the tile's Liberty against flat timing, or the logic depth of the
+merge multiplies. Recovery from a missing ``cons0_last`` or ``cons1_last`` is
+covered only while the other stream still ends its part, through the pairing
+window of R2-2.
