@@ -132,7 +132,7 @@ code with ``e = 0`` is produced. The largest distance is 0xFFFE. The code
 0xFFFF is never a distance: it marks a masked candidate. The format is
 monotonic, so distances are compared as unsigned 16-bit integers.
 
-Conversion of an unsigned integer ``n`` (up to 21 bits): 0 gives 0. Otherwise
+Conversion of an unsigned integer ``n``: 0 gives 0. Otherwise
 ``E = floor(log2 n)``, ``e = E + B`` and ``m = floor(n * 2^(10 - E)) - 1024``
 (the ten bits below the leading one, zero-filled on the right).
 
@@ -141,7 +141,9 @@ Otherwise ``P = (1024 + m_a) * (1024 + m_b)``. If ``P >= 2^21`` then
 ``m = floor(P / 2^11) - 1024`` and ``e = e_a + e_b - B + 1``, else
 ``m = floor(P / 2^10) - 1024`` and ``e = e_a + e_b - B``. A result with
 ``e <= 0`` is 0. A result with ``e > 63``, or equal to 0xFFFF, saturates to
-0xFFFE.
+0xFFFE. Note that the operands of a tile (weights up to 1.0, converted
+integers below ``2^21``) keep every product's exponent at 57 or below, so
+saturation is not reached from the ports.
 
 Weight table
 ~~~~~~~~~~~~
@@ -151,7 +153,8 @@ The weight of a constituent is ``1/pt^2`` as a distance code, read from a
 ``p = floor(log2 pt)`` and let ``f`` be the six bits below the leading one of
 pt (zero-filled on the right when ``p < 6``). The table holds, for each
 ``f``, the conversion of ``q(f) = floor(2^34 / (64 + f)^2)``, which lies
-between ``2^20`` and ``2^22``. The weight is that code with
+between ``2^20`` and ``2^22`` inclusive and so needs 23 bits at ``f = 0``.
+The weight is that code with
 ``22 + 2p`` subtracted from its exponent field. For ``pt = 1`` the weight is
 1.0 (code ``B << 10``). A weight never underflows, since ``p <= 15``.
 
@@ -329,12 +332,117 @@ of the event has left, the output stage sends the event's trailer with
 Clustering over the full ring
 -----------------------------
 
-With a band of at least the clustering radius, the sectorized result must
-equal anti-kT over the full ring with the same arithmetic (constituents in
-the framer's global order, phi taken in a frame centred on the hardest
-constituent's sector), provided that no tile's buffer overflows and no tile
-exceeds four owned jets. The model checks this on its own cases, and every
-jet is then found exactly once.
+The reference model also clusters every event over the whole ring, with the
+arithmetic above and without tiles. Its rows are the constituents that the
+framer passes (after slot clearing and the ``N_WORDS`` limit) in the global
+order, with global phi. A phi difference is wrapped to -720 to 719, and a
+merged phi is the offset result from the lower-numbered row taken modulo 1440.
+Candidates are numbered and ties broken as in a tile, with ``N`` rows and
+``N`` steps for ``N`` constituents, and the same threshold applies. Each jet
+is given as an output word, with the sector of its row.
+
+Agreement condition
+~~~~~~~~~~~~~~~~~~~
+
+The kept jets of an event equal the full-ring jets as a multiset, so every
+jet is output exactly once, when all of the following hold:
+
+- Isolation. The constituents are joined into groups: starting from single
+  constituents, any two groups whose bounding boxes in eta and phi lie closer
+  than the radius are joined, until no such pair is left. Two boxes lie closer
+  than the radius when ``gap_eta^2 + gap_phi^2 < R2``, with the gaps measured
+  between the boxes (phi around the ring) and ``R2`` the register value. Every
+  group must span less than 720 units of phi.
+- Coverage. Every group that holds a constituent of sector ``t`` lies wholly
+  inside the capture window of tile ``t``. This holds whenever the band is at
+  least the phi width of every group.
+- Capacity. At most K constituents lie inside the capture window of any tile,
+  so no tile refuses or evicts a constituent.
+- Places. The full ring finds at most four jets of each sector.
+
+Words dropped at a full row FIFO are outside the condition. The model
+function ``agreement_holds`` evaluates the condition for one event.
+
+A merge always lands between its two rows in eta and in phi, so the axes of a
+group stay inside its box. For rows of two different groups, the pair
+distance is then at least the beam distance of the row with the smaller
+weight code, because the conversion and the product are monotonic. That beam
+has the lower candidate number, so a pair across groups never wins, and each
+group clusters as it would alone, in the same relative order in a tile and in
+the ring. Coverage and capacity give tile ``t`` every group that can yield an
+owned jet, complete and in order, so it finds those jets as the ring does,
+with phi shifted by ``120 t``. A group that tile ``t`` holds only in part has
+no constituent of sector ``t`` and yields band jets only, which the output
+stage drops.
+
+The condition is sufficient, not necessary. Outside it the results can
+differ: a group cut by a window edge or by a full buffer is clustered
+differently by its owner, and a tile with more than four owned jets sends
+only the first four that it finds.
+
+Model test
+~~~~~~~~~~
+
+The model test runs ``top_event`` against the full ring on the cases below,
+with pt in GeV and phi as global phi in pi/720 units. Every comparison also
+checks that the constituent counts of all finalized rows add up to the
+number of constituents. The test ends with the line ``N passed, M failed``
+and fails on any miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 48 34
+
+   * - Case
+     - Input
+     - Result checked
+   * - Owned jet first
+     - Band 120. Two isolated 200 GeV constituents in each of sectors 0 and 2,
+       and one 50 GeV constituent in sector 1.
+     - Equal to the ring. The 50 GeV jet appears once, and tile 1 sends it
+       and drops one band jet.
+   * - Edge pair
+     - Two 25 GeV constituents at phi 55 (sector 0) and 65 (sector 1).
+     - One jet, with the same pt, eta and global phi in tiles 0 and 1.
+   * - Edge sweep
+     - Pairs within 30 units of each of the twelve sector edges, four pt
+       pairs, random eta.
+     - Same jet in both tiles, exactly one owner, one output jet.
+   * - Equal distances
+     - Band 240, ``R2`` 40000. 100 GeV at phi 720, 20 GeV at 530 and 910,
+       in two arrival orders.
+     - One 120 GeV jet, at phi 688 or 751 as the order decides.
+   * - Hardest sector owns
+     - Band 240, ``R2`` 40000. 400 GeV at phi -150, 10 GeV at 20 and 50 GeV
+       at 130, at all twelve rotations and mirrored.
+     - Inside the condition, equal to the ring, the 50 GeV jet once.
+   * - Eviction
+     - Band 240. K constituents of 0.5 GeV in sectors 0, 1, 3 and 4, then
+       100 GeV in sector 2.
+     - One jet, and tile 2 counts one dropped constituent.
+   * - Small events
+     - No constituent, one, one at the threshold, K in one jet, K isolated
+       jets in one tile, and a pt 1 pair at maximum separation with
+       ``R2 = 2^21 - 1``.
+     - Trailer only, one jet, none, one jet of K, the first four kept with
+       ``K - 4`` counted as dropped, one merged jet.
+   * - Saturated pt
+     - Two 65535 pt constituents at eta 300, phi 480 and 490.
+     - One jet of pt 65535 at eta 300 and phi 485.
+   * - Sectors 12 to 15
+     - Five input slots with sectors 12 to 15, two of them all ones.
+     - Five slots cleared and counted, no control word inside an event.
+   * - Framer
+     - Words on both streams in one cycle, 50 words on one stream, an abort
+       trailer.
+     - Stream 0 first, two words dropped, no tile output.
+   * - Arithmetic
+     - Every 21-bit conversion, every pt weight, 100,000 random products.
+     - Truncation and monotonicity, weights within the table's precision.
+   * - Random
+     - 300 events of one to eight groups inside the condition, shuffled over
+       both streams.
+     - Equal to the ring.
 
 Cycle budgets
 -------------
