@@ -213,7 +213,7 @@ specification.
        join a row, not 32, and the 32-word row FIFO overflows.
      - serious
      - Row FIFOs of 64 words. The latency budget counts 50 cycles of drain,
-       for 127 + 17 K cycles in all (348 at K = 13).
+       for 144 + 17 K cycles in all (348 at K = 12).
      - Top bench worst-case run.
      - planned
    * - R2-2

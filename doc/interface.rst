@@ -137,8 +137,10 @@ behind it is in reset.
 Core reset (``rst_n`` low) empties the framer, the row FIFOs, the tiles and
 the output stage, and clears the event number and the status counters. The
 core domain's copy of the configuration is not cleared: it holds the values
-last written. ``jet_valid`` is low during the reset and until the first jet
-or trailer of a new event. The stream ports accept a word at the first rising
+last written. ``jet_valid`` is low from the third rising edge of ``clk``
+after ``rst_n`` is sampled low, because the reset reaches the output stage
+through two registers, and stays low until the first jet or trailer of a new
+event. The stream ports accept a word at the first rising
 edge of ``clk`` at which ``rst_n`` is sampled high. The reset reaches the
 tiles of a row one cycle per tile, and the output stage's side of each row
 leaves reset together with the last tile of that row, so words that follow

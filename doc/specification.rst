@@ -21,7 +21,7 @@ Parameters
 =========  =====================================================  =====
 Name       Meaning                                                Value
 =========  =====================================================  =====
-K          constituents per tile and event, ``lrj_pkg::K``        12 to 16, set by the first synthesis
+K          constituents per tile and event, ``lrj_pkg::K``        12, chosen by the first synthesis
 S          cycles per clustering step                             16
 B          exponent bias of the distance format                   36
 N_WORDS    data words accepted per input stream and event         48
@@ -269,7 +269,16 @@ and band. Jets dropped counts those that were not sent.
 
 A tile inserts a word into the jet stream only in a cycle whose incoming jet
 word is not valid, so words from tiles further west pass unchanged and a
-tile's own words wait for a free cycle.
+tile's own words wait for a free cycle. The tile holds one owned jet while it
+waits. In a row, the jets of the tiles further west delay it by at most five
+cycles, far less than a step. An owned jet found while the previous one still
+waits is dropped and counted in jets dropped, which can only happen when the
+incoming stream stays busy for a whole step.
+
+A trailer counts only while capture is open, so a trailer with no header
+before it starts nothing. The engine takes the event's parameters while the
+trailer is in the first capture stage, so a header directly behind the
+trailer cannot overwrite them.
 
 Top function
 ------------
@@ -313,9 +322,30 @@ a stream whose part has ended while the event is still open is dropped and
 counted as misaligned.
 
 Each row has a FIFO of 64 words between the framer and the row's first tile.
-A word that finds the FIFO full is dropped and counted. The depth holds an
-event of ``N_WORDS`` words on each stream that are all eligible for both
-rows, sent back to back, when the previous event's words have left the FIFO.
+The depth holds an event of ``N_WORDS`` words on each stream that are all
+eligible for both rows, sent back to back, when the previous event's words
+have left the FIFO. A word is written only while its FIFO holds at most 62
+words, counting the words written earlier in the same cycle. When a header
+finds either row's FIFO above that level, the whole event (header, copies and
+trailer) is left out of both rows, because a trailer lost in one row alone
+would make the output stage pair different events from the two rows. Every
+row word that is not written counts as a dropped word.
+
+The rules of the sequencer in detail:
+
+- Every valid word of a stream's part counts toward ``N_WORDS``, whether it
+  has an eligible slot or not.
+- An event is paired when the second ``last`` comes at most ``T_PAIR``
+  cycles after the first. Otherwise it closes with an abort in the cycle
+  ``T_PAIR`` after the first ``last``. A word of the unfinished stream in
+  that cycle still belongs to the aborted event.
+- An unpaired event counts only as unpaired, never also as early. Aborted
+  events do not restart the ``T_EVENT`` spacing, and the first close after a
+  core reset is never early.
+- Slots with a sector of 12 to 15 are counted on every valid input word,
+  including words that are then dropped.
+- The header takes the core domain's copy of the configuration in the cycle
+  in which it is written into the row FIFOs.
 
 Output stage
 ~~~~~~~~~~~~
@@ -447,27 +477,37 @@ and fails on any miss.
 Cycle budgets
 -------------
 
-A step takes S = 16 cycles on a fixed schedule, whatever its outcome.
+A step takes S = 16 cycles on a fixed schedule, whatever its outcome. The
+next search starts after the write, so the loop needs no forwarding.
 
-=========  ======  ===================================================
-Stage      Cycles  Work
-=========  ======  ===================================================
-Search     3       masked leaves and the comparator tree
-Select     1       winner decoded to ``(i, j)`` or ``(i, beam)``
-Merge      4       pt sum, reciprocal, weighted eta and phi, new weight
-Distance   5       row ``i`` against every column
-Write      1       row and distances of ``i``, active flags
-Spare      2       margin for the timing closure of the loop
-=========  ======  ===================================================
+=========  ======  ========================================================
+Phases     Cycles  Work
+=========  ======  ========================================================
+0 to 2     3       masked leaves and the comparator tree, registered after
+                   levels 2 and 5 and at the root
+3          1       winner decoded to ``(i, j)`` or ``(i, beam)``, rows read
+4 to 10    7       finalize test (a jet is queued at the end of phase 4);
+                   pt sum, reciprocal and weight, weighted eta and phi,
+                   row ``i`` written and ``j`` made inactive
+11 to 15   5       row ``i`` against every column, distances written
+=========  ======  ========================================================
 
-After a trailer the tile loads the working array (1 cycle) and fills the
-distance array row by row (K + 5 cycles), then runs K steps. The tile is
-busy for ``K + 6 + 16 K`` cycles of each event, 227 cycles at K = 13 and 278
-at K = 16, against the event period of 405 cycles.
+The plan's two spare cycles went to the merge, so the step has none left.
+An owned jet appears on the tile's ``jet_out`` in phase 6 of its step when
+the stream is free, so jets of successive steps leave 16 cycles apart.
+
+After a trailer on ``cons_in`` in cycle T, the tile takes the event's
+parameters at T + 2, loads the working array at T + 3 and fills the distance
+array row by row in K + 5 cycles, so step 0 starts at T + K + 9. Its summary
+word follows the last step, 17 K + 10 cycles after the trailer plus one cycle
+for each band jet. The tile is therefore busy for about 17 K + 10 cycles of
+each event, 214 cycles at K = 12 and 282 at K = 16, against the event period
+of 405 cycles.
 
 From an event's last input word to its trailer on ``jet_*`` the budget is
-about 5 cycles of framer, up to 50 cycles for the row FIFO to drain, 6 tile
-hops, ``K + 6`` cycles of load and fill, ``16 K`` cycles of steps, about 10
-cycles for the last tile's band jets and summary, and up to 50 cycles for the
-output stage. That is ``127 + 17 K`` cycles, 348 at K = 13 and 399 at
-K = 16, against the limit of 450.
+about 3 cycles of framer, up to 50 cycles for the row FIFO to drain, 1 cycle
+into the row and 5 more hops to its last tile, 17 K + 10 cycles in the last
+tile with its four band jets, up to 25 cycles for the band jets and summaries
+of the tiles further west to pass, and up to 50 cycles for the output stage.
+That is ``144 + 17 K`` cycles, 348 at K = 12 and 416 at K = 16, against the
+limit of 450.
