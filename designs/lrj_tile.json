@@ -37,8 +37,15 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=directed",
-      "+test=workload"
+      "+test=directed +sector=0",
+      "+test=directed +sector=11",
+      "+test=directed +sector=6",
+      "+test=random +seed=1 +sector=3",
+      "+test=random +seed=2 +sector=9",
+      "+test=workload +seed=3 +sector=4",
+      "+test=reset +seed=4 +sector=1",
+      "+test=busy_jets +seed=5 +sector=10",
+      "+test=sectors"
     ]
   },
   "spec": "doc/specification.rst",

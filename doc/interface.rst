@@ -69,7 +69,7 @@ sector_in         in    4      the tile's own sector, static
 sector_out        out   4      ``sector_in + 1``, registered
 cons_in_valid     in    1      row stream word valid
 cons_in_data      in    80     row stream word
-cons_out_valid    out   1      ``cons_in_valid`` delayed by one cycle
+cons_out_valid    out   1      ``cons_in_valid`` delayed by one cycle, low after reset
 cons_out_data     out   80     ``cons_in_data`` delayed by one cycle
 jet_in_valid      in    1      jet stream word valid
 jet_in_data       in    64     jet stream word
@@ -82,7 +82,8 @@ scan_out          out   8      scan chain outputs
 ``cons_out_data`` is ``cons_in_data`` of the cycle before, whether valid or
 not. ``jet_out_valid`` and ``jet_out_data`` are the inputs of the cycle
 before, except in a cycle after ``jet_in_valid`` was low in which the tile
-sends a word of its own.
+sends a word of its own. Both valids are low in a cycle after ``rst_out_n``
+was low, so a tile in reset passes no word on.
 
 The top ties ``sector_in`` of the first tile of row 0 to 0 and of row 1 to 6,
 and ``jet_in_valid`` of both first tiles to 0. A tile's own reset is its

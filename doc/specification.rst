@@ -269,11 +269,8 @@ and band. Jets dropped counts those that were not sent.
 
 A tile inserts a word into the jet stream only in a cycle whose incoming jet
 word is not valid, so words from tiles further west pass unchanged and a
-tile's own words wait for a free cycle. The tile holds one owned jet while it
-waits. In a row, the jets of the tiles further west delay it by at most five
-cycles, far less than a step. An owned jet found while the previous one still
-waits is dropped and counted in jets dropped, which can only happen when the
-incoming stream stays busy for a whole step.
+tile's own words wait for a free cycle. Owned jets wait in their places, so
+none is lost however long the incoming stream stays busy.
 
 A trailer counts only while capture is open, so a trailer with no header
 before it starts nothing. The engine takes the event's parameters while the

@@ -18,6 +18,7 @@ module lrj_jet_queue
 
   // places: owned jets first, band jets in what is left
   logic [2:0]  owned_count;
+  logic [2:0]  owned_sent;
   logic [2:0]  band_count;
   logic [2:0]  band_sent;
   logic [4:0]  jets_found;
@@ -25,7 +26,7 @@ module lrj_jet_queue
   logic [7:0]  constituents_dropped;
   logic        owned_pending;
   logic        summary_pending;
-  cluster_t    owned_jet;
+  cluster_t [JET_PLACES-1:0] owned_jet;
   cluster_t [JET_PLACES-1:0] band_jet;
   logic        places_full;
   logic        owned_taken;
@@ -35,7 +36,7 @@ module lrj_jet_queue
   logic        band_accepted;
 
   assign places_full = (owned_count + band_count) == 3'(JET_PLACES);
-  assign owned_accepted = jet_found & jet_owned & (owned_count != 3'(JET_PLACES)) & (~owned_pending | word_taken);
+  assign owned_accepted = jet_found & jet_owned & (owned_count != 3'(JET_PLACES));
   assign band_accepted = jet_found & ~jet_owned & ~places_full;
 
   // output order: owned jet, band jets after the last step, summary
@@ -66,13 +67,14 @@ module lrj_jet_queue
     end
   end
 
+  // owned jets wait in their places until the stream has a free cycle
+  assign owned_pending = owned_sent != owned_count;
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      owned_pending <= 1'b0;
-    end else if (owned_accepted) begin
-      owned_pending <= 1'b1;
+    if (!reset_n || load) begin
+      owned_sent <= '0;
     end else if (owned_taken) begin
-      owned_pending <= 1'b0;
+      owned_sent <= owned_sent + 3'd1;
     end
   end
 
@@ -97,7 +99,7 @@ module lrj_jet_queue
 
   always_ff @(posedge clk) begin
     if (owned_accepted) begin
-      owned_jet <= jet;
+      owned_jet[owned_count[1:0]] <= jet;
     end
   end
 
@@ -112,7 +114,7 @@ module lrj_jet_queue
   logic        summary;
   logic [35:0] low_fields;
 
-  assign head = owned_pending ? owned_jet : band_jet[band_sent[1:0]];
+  assign head = owned_pending ? owned_jet[owned_sent[1:0]] : band_jet[band_sent[1:0]];
   assign summary = ~owned_pending & (band_sent == band_count);
   assign low_fields = summary ? {12'd0, 3'd0, jets_dropped, constituents_dropped, 3'd0, jets_found} : {head.phi, head.eta, head.pt};
   assign word = {6'd0, summary, event_number, summary ? 9'd0 : {head.count, head.sector}, sector, low_fields};

@@ -18,8 +18,8 @@ module lrj_tile_stream (
   output logic        reset_n
 );
 
-  // own words go out only in a free slot of the jet stream
-  assign word_taken = word_valid & ~jet_in_valid;
+  // own words go out only in a free slot of the jet stream, and not in reset
+  assign word_taken = word_valid & ~jet_in_valid & rst_out_n;
 
   // reset wave and sector number
   always_ff @(posedge clk) begin
