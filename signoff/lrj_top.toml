@@ -19,3 +19,41 @@ sdc = ["constraints/lrj_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lrj_top.shift.sdc"]
+
+[[timing.port]]
+name = ["clk", "hclk"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["hscan_in", "hscan_out"]
+modes = ["func"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "hscan_in", "hscan_out"]
+stage = "synthesis"
+reason = "the flow swaps every flop for its scan twin, stitches the chains through the tiles and adds the lock-up latches after synthesis, and the RTL ties the scan outputs low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches between the west column's chain segments and the first tile of each row, transparent while clk is low"

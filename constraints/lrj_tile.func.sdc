@@ -1,0 +1,41 @@
+# times in ps, loads in fF
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# functional mode: the scan muxes and the clock gates' test enables are off
+set_case_analysis 0 [get_ports scan_en]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Hop between abutted tiles. Each pass-through output of one tile comes from
+# a register through an inverter (SDFH has only QN) and the port buffer, and
+# the next tile takes it a few microns away. The tile clock pins are matched
+# to 15 ps, which both sides of the hop allow for.
+#   latest at the pin, SS:   clk-to-q 70 + inverter 20 + buffer 45 + wire 10 + margin 35 = 180
+#   earliest at the pin, FF: clk-to-q 20 + inverter 4 + buffer 6 = 30
+#   input delay  max = 180 + 15 = 195, min = 30 - 15 = 15
+#   output delay max = 1111 - 180 = 931, min = -30
+set hop_latest 180
+set hop_earliest 30
+set pin_match 15
+set hop_inputs [get_ports {rst_in_n sector_in* cons_in_* jet_in_* scan_in*}]
+set hop_outputs [get_ports {rst_out_n sector_out* cons_out_* jet_out_*}]
+set_input_delay {*}[at_mean_arrival clk] -max [expr {$hop_latest + $pin_match}] $hop_inputs
+set_input_delay {*}[at_mean_arrival clk] -min [expr {$hop_earliest - $pin_match}] $hop_inputs
+set_output_delay {*}[at_mean_arrival clk] -max [expr {1111 - $hop_latest}] $hop_outputs
+set_output_delay {*}[at_mean_arrival clk] -min [expr {-$hop_earliest}] $hop_outputs
+
+# scan outputs
+set_output_delay {*}[at_mean_arrival clk] -max [expr {1111 - $hop_latest}] [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival clk] -min [expr {-$hop_earliest}] [get_ports scan_out*]
+# scan_out leaves a lock-up latch that opens at the falling edge, and the next
+# tile reads it only through SI pins that scan_en deselects in this mode
+set_false_path -to [get_ports scan_out*]
