@@ -136,6 +136,9 @@ ci:
 	$(MAKE) -j2 ci-flow build/lrj_top/synth/netlist.v
 	$(MAKE) ci-early check-floorplan
 
+# back end, sign-off and the project's own checks
+include $(wildcard mk/*.mk)
+
 clean:
 	rm -rf build/lrj_tile build/lrj_top build/kit build/signoff
 

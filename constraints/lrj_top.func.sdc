@@ -39,10 +39,8 @@ set_input_delay {*}[at_mean_arrival hclk] -min 0 $ahb_inputs
 set_output_delay {*}[at_mean_arrival hclk] -max 2250 $ahb_outputs
 set_output_delay {*}[at_mean_arrival hclk] -min 0 $ahb_outputs
 
-# The fabric reset comes from the reset controller early in the hclk cycle.
-# It also enters the core domain through a synchronizer, whose bound below
-# counts this input delay, so it is held to 500 ps rather than the AHB 2250.
-set_input_delay {*}[at_mean_arrival hclk] -max 500 [get_ports hresetn]
+# fabric reset
+set_input_delay {*}[at_mean_arrival hclk] -max 2250 [get_ports hresetn]
 set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
 
 # The clocks are asynchronous and every crossing passes a synchronizer or a

@@ -177,9 +177,16 @@ module lrj_regs
     .q  (config_ack)
   );
 
+  logic fabric_reset_q;
+
+  // the core domain's copy starts from a register, so the crossing is timed from hclk and not from the port
+  always_ff @(posedge hclk) begin
+    fabric_reset_q <= hresetn;
+  end
+
   lrj_sync u_sync_fabric_reset (
     .clk(clk),
-    .d  (hresetn),
+    .d  (fabric_reset_q),
     .q  (fabric_rst_n)
   );
 

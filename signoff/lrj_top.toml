@@ -36,7 +36,7 @@ load_ff = 10
 [[timing.port]]
 name = ["hresetn"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 2.25]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
