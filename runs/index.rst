@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slacks are at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty;
+before the clock tree the clocks are ideal. Area is the standard-cell area of
+the stage's database. A dash means the stage does not give the figure.
+
+=====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ===================
+Run    Level     Stage reached     WNS (ps)    TNS (ps)     Hold   Overflow  DRC    Area (um2)  Record
+=====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ===================
+1      lrj_tile  synthesis, K 12   --          --           --     --        --     6,167       first_synthesis
+2      lrj_tile  placement         -161        not kept     --     --        --     not kept    tile_placement
+3      lrj_tile  placement         -1.6        -4.5         --     --        --     6,935       tile_placement
+4      lrj_top   global placement  -695        not kept     --     0.245     --     not kept    top_placement
+=====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ===================
+
+Runs 1 to 4 used the RTL of commits 0c496d4 to ddbe682 (K = 12). Run 4 timed
+the top before any repair, with the placed tile's abstract and timing model.
