@@ -1,0 +1,64 @@
+# Imbabura-LRJ
+
+Imbabura-LRJ is the large-radius jet reclustering unit of a Level-1 trigger
+correlator ASIC, in ASAP7 at 900 MHz. Twelve abutted copies of one hardened
+anti-kT tile (`lrj_tile`) each cluster one 30-degree phi sector of small-radius
+jets into large-radius jets, and the top level (`lrj_top`) frames the two
+constituent streams, sequences events, holds the AHB-Lite registers and merges
+the jets into one output stream.
+
+The design is not signed off. It has reached placement at both levels; the
+clock trees, routing, GDS and the sign-off command's whole run are still open.
+
+## Targets and results
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench, ddbe682 | met |
+| Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs, ddbe682 | met |
+| Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench, ddbe682 | met |
+| Setup at SS, placed tile, ideal clocks | WNS no worse than -56 ps at this stage | -1.6 ps | runs/tile_placement.rst, efff516 | met for placement |
+| Cells per tile | about 26,000 (estimate) | 47,264 synthesized at K = 12 | runs/first_synthesis.rst | open, K = 12 is the lowest allowed |
+| Top's own cells | about 14,000 (estimate) | 29,233 synthesized | runs/first_synthesis.rst | open, FIFOs sized for the worst-case event |
+| Cells placed in all | about 326,000 (estimate) | about 597,000 synthesized | runs/first_synthesis.rst | open |
+| Tile utilization | 52% | 48.2% placed, no clock tree | runs/tile_placement.rst | measured on the routed tile later |
+| SLVT share | at most 35% | 2.7% placed tile | runs/tile_placement.rst | met for placement |
+| Tile clock insertion and skew | 350 ps, 80 ps | not built | | open |
+| Clock insertion and skew through the top | 595 ps, 100 ps | not built | | open |
+| Static IR drop | 1% tile, 2% top | not run | | open |
+| One cycle per tile on each pass-through stream | exactly one | by construction, checked by the tile bench every cycle | tile bench | met in RTL |
+| Tile Liberty against flat timing | within 10 ps | not run | | open |
+
+Open items of the sign-off command stand in `signoff/pending` and `tb/pending`.
+
+## Using the repository
+
+The project needs these tools on the path: the sign-off command `signoff`
+(which is the project's sign-off: only its SIGNOFF PASS counts), Yosys with
+`read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout, and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+The test command, which CI (`.ci/run`) runs:
+
+    make ci
+
+It runs the model test, the four-state reset simulations, the benches with
+mutants at both levels, the tile's flow through global placement, the early
+sign-off of both levels and the floorplan check. `make` builds both levels
+through the latest implemented stage, and `make units` reports the tile's
+cells per unit.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the tile and the top, one module per file; K is in `lrj_pkg` |
+| `model/` | the bit-exact reference model used by both benches |
+| `tb/` | the self-checking tile and top benches |
+| `tests/` | the model test and the four-state reset benches |
+| `constraints/` | SDC of both levels, by mode |
+| `flow/` | the Tcl flow over Yosys and OpenROAD, shared stages and per-block settings |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `doc/` | specification, interface, floorplan and clocking, integration notes, design review |
+| `runs/` | the table of runs and a record of each run that decided something |
