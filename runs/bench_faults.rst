@@ -47,6 +47,25 @@ bench_event_period_cycles  405.07       405.00
 =========================  ===========  ===========
 
 The first mutant run on the fixed design caught 29 of 30 mutants drawn over
-all modules and 19 of 20 in control logic. The survivors were a bit of the sum
-of squares in the third distance unit and a bit of the fill counter of the
-step control; better tests for them are being added.
+all modules and 19 of 20 in control logic. A new run of the bench
+(``+test=distances``) adds pairs whose distance exactly ties a beam or beats
+it by one code step, a merge that moves a row next to a third one, and pairs
+with the highest bit of dR2 at every position.
+
+============  =========================  =========================
+Draw          Before the new run         After
+============  =========================  =========================
+seed 1        29/30 all, 19/20 control   30/30 all, 19/20 control
+seed 2        27/30 all, 16/20 control   29/30 all, 17/20 control
+============  =========================  =========================
+
+Five survivors remain, and each was reasoned to change no output under any
+input, though the sign-off command's proof did not settle them within its
+time: the fill counter's bit 4 stuck at 1 (the mutant counts 0, 17, ..., 31,
+16, which ends on 16 after the same 17 cycles), a ring difference of exactly
+-6 taken as +6 in slot 1 (neither is within two sectors, so capture does not
+change), and three winner-row registers of the step control and the merge
+made to follow the search result every cycle (they are read before the
+search result can change). Coverage is 100% of lines and branches, and the
+ten runs pass on the synthesized netlist from three random starts and from
+all ones.

@@ -907,6 +907,98 @@ module lrj_tile_tb;
     end
   endtask
 
+  // Partners share one power-of-two pt, which gives every weight a zero mantissa and makes the products exact.
+  // R2 is the code of the partners' dR2, so each partner pair ties with the lower row's beam (above 0) or beats
+  // it by one code step (above 1). A dR2 that is off by a few units then changes a merge.
+  task automatic tie_event(input int power, input int eta_steps[$], input int phi_steps[$], input int rotation,
+                           input bit lead, input int above);
+    int groups = lead ? K / 2 - 1 : K / 2;
+    int radius = eta_steps[0] * eta_steps[0] + phi_steps[0] * phi_steps[0];
+    open_event(20, distance_code(21'(radius)) + 16'(above), 0);
+
+    // a single row ahead moves the partners to odd rows
+    if (lead)
+      add(frame_slot(1 << power, -400, 0));
+    for (int group = 0; group < groups; group++) begin
+      int shape = (group + rotation) % eta_steps.size();
+      int eta = -400 + 160 * (group + int'(lead));
+      int phi = group % 2 == 0 ? -30 : 25;
+      int eta_sign = (group / 2) % 2 == 0 ? 1 : -1;
+      int phi_sign = group % 3 == 0 ? 1 : -1;
+      add(frame_slot(1 << power, eta, phi));
+      add(frame_slot(1 << power, eta + eta_sign * eta_steps[shape], phi + phi_sign * phi_steps[shape]));
+    end
+    plan_event();
+  endtask
+
+  // The rows merged and partner combine first. The merged row then lies closer to the observer than any beam,
+  // which it did not before the merge, and a pair distance that is not rewritten after the merge is seen.
+  task automatic stale_event(input int observer, input int merged, input int partner);
+    int singles = 0;
+    open_event(20, radius_code(40), 0);
+    for (int row = 0; row < K; row++)
+      if (row == observer)
+        add(slot(256, 0, 10, tile));
+      else if (row == merged)
+        add(slot(256, -10, -20, tile));
+      else if (row == partner)
+        add(slot(256, 10, -20, tile));
+      else begin
+        // isolated rows
+        add(slot(256, (singles % 2 == 0 ? -1 : 1) * (120 + 90 * (singles / 4)), singles % 4 < 2 ? 0 : 50, tile));
+        singles++;
+      end
+    plan_event();
+  endtask
+
+  // Two clusters of coincident rows, at a dR2 with its leading one at bit msb. Each cluster merges at distance
+  // zero first, and pt stays a power of two, so the last pair ties with the harder beam or lies one code step
+  // below it. All K rows are used, because a shorter event places its rows differently in the array.
+  task automatic wide_event(input int msb, input int above);
+    int target = (1 << msb) + (1 << msb) / 4;
+    int eta_step = 0;
+    int phi_step = 0;
+    int radius;
+    int pt = 1 << (4 + msb % 9);
+    while ((eta_step + 1) * (eta_step + 1) <= target && eta_step < 1023)
+      eta_step++;
+    while ((phi_step + 1) * (phi_step + 1) <= target - eta_step * eta_step)
+      phi_step++;
+    radius = eta_step * eta_step + phi_step * phi_step;
+    open_event(8, distance_code(21'(radius)) + 16'(above), 240);
+    for (int row = 0; row < K; row++)
+      if (row == 0 || row >= K - 3)
+        add(frame_slot(pt, -eta_step / 2 - eta_step % 2, -phi_step / 2));
+      else
+        add(frame_slot(pt, eta_step / 2, phi_step / 2 + phi_step % 2));
+    plan_event();
+  endtask
+
+  task automatic test_distances();
+    for (int above = 0; above < 2; above++)
+      for (int lead = 0; lead < 2; lead++) begin
+        for (int rotation = 0; rotation < 4; rotation++)
+          tie_event(8, {20, 22, 10, 4}, {10, 4, 20, 22}, rotation, lead, above);
+        for (int rotation = 0; rotation < 6; rotation++)
+          tie_event(6 + rotation, {18, 17, 15, 1, 6, 10}, {1, 6, 10, 18, 17, 15}, rotation, lead, above);
+        for (int rotation = 0; rotation < 3; rotation++)
+          tie_event(4 + 4 * rotation, {74, 71, 70}, {7, 22, 25}, rotation, lead, above);
+      end
+    play_plan();
+
+    stale_event(0, 9, 10);
+    stale_event(11, 2, 5);
+    stale_event(4, 6, 11);
+    stale_event(7, 1, 3);
+    play_plan();
+
+    for (int msb = 0; msb < 21; msb++) begin
+      wide_event(msb, 0);
+      wide_event(msb, 1);
+    end
+    play_plan();
+  endtask
+
   task automatic compare_edge(input jet_word_t first[$], input int first_tile, input jet_word_t second[$]);
     int owned = 0;
     int shift = 120 * ((tile - first_tile + 18) % 12 - 6);
@@ -977,6 +1069,10 @@ module lrj_tile_tb;
       "busy_jets": begin
         cycle_limit = 30000;
         test_busy_jets();
+      end
+      "distances": begin
+        cycle_limit = 40000;
+        test_distances();
       end
       "sectors": begin
         cycle_limit = 30000;
