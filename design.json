@@ -53,10 +53,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 20,
     "plusargs": [
       "+test=directed",
-      "+test=workload"
+      "+test=radius",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=workload",
+      "+test=worst_case",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=ahb",
+      "+test=misaligned"
     ]
   },
   "spec": "doc/specification.rst",
