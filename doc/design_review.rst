@@ -13,7 +13,8 @@ RTL against the model alone would pass on DR-1 to DR-5. The model therefore
 also runs anti-kT over the full ring with the same arithmetic, and the model
 test compares the two results.
 
-A status of planned means that the test or run has not landed yet.
+A status of planned means that the test or run has not been run yet. The
+bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -38,7 +39,7 @@ First review
        first and replace queued band jets.
      - Top bench case with these constituents. The 50 GeV jet appears exactly
        once.
-     - planned
+     - covered: top bench ``directed``, model test
    * - DR-2
      - Two 25 GeV constituents at phi 115 (sector 0) and 125 (sector 1).
        Tile 0 rounds the merged axis to local 59 and tile 1 to local -60, and
@@ -50,7 +51,7 @@ First review
        depends on the axis (DR-4).
      - Top bench case with this pair gives one jet. The model test checks
        pairs near every edge for identical axes in both frames.
-     - planned
+     - covered: tile bench ``sectors``, top bench ``directed``, model test
    * - DR-3
      - Band 240. X (100 GeV, phi 720) lies at equal distance from A and B
        (20 GeV, phi 530 and 910). Tile 5 numbers them A, X, B and tile 6 X,
@@ -61,7 +62,7 @@ First review
        Shared constituents keep their relative order, and every tile breaks
        a tie the same way.
      - Top bench case with these three gives one 120 GeV jet.
-     - planned
+     - covered: top bench ``directed``, model test
    * - DR-4
      - Band 240, R 200. E (400 GeV, phi -150), D (10 GeV, phi 20) and J
        (50 GeV, phi 130). Tile 0 keeps E+D outside its sector and drops J by
@@ -72,7 +73,7 @@ First review
        carries that sector, and a merged row takes it from the harder row.
      - Top bench case with these three, in which J appears once. The model
        test compares against anti-kT over the full ring.
-     - planned
+     - covered: top bench ``directed``, model test
    * - DR-5
      - Band 240. Soft band constituents fill tile 2's buffer of K entries
        before a 100 GeV constituent of its own sector arrives. Tile 2 refuses
@@ -83,7 +84,7 @@ First review
        band entry and arrival order is kept.
      - Tile bench case with this order checks the eviction in the summary's
        dropped count. Top bench case checks that the 100 GeV jet appears once.
-     - planned
+     - covered: tile and top bench ``directed``, model test
    * - DR-6
      - One constituent, K 16. Once it is finalized in step 1 every candidate
        is masked and reads 0xFFFF, all 136 tie, beam 0 wins and the stale row
@@ -95,7 +96,7 @@ First review
      - Tile bench cases with 0, 1 and K constituents, and one with saturated
        distances. Four-state reset simulation with no unknown on the jet
        outputs.
-     - planned
+     - covered: tile bench ``directed``, four-state reset check
    * - DR-7
      - Band 240, 60 dense words per stream, S 20. About 40 words of copies
        follow a row's own words and the trailer leaves the framer 40 cycles
@@ -104,10 +105,10 @@ First review
      - serious
      - At most 48 words per input stream and event are accepted, and later
        words are dropped and counted. S is fixed at 16. The budget is now
-       127 + 17 K cycles (see R2-1).
+       144 + 17 K cycles (see R2-1).
      - Top bench worst-case run with 48 dense words per stream, band 240 and
        K jets per tile. ``latency_cycles`` must be at most 450.
-     - planned
+     - covered: top bench ``worst_case``, 289 cycles
    * - DR-8
      - ``hresetn`` is released synchronously and the manager starts a write in
        the next cycle. A reset synchronizer holds the register block in reset
@@ -119,7 +120,7 @@ First review
      - Top bench case with an AHB write and read in the first cycle after
        ``hresetn`` rises, and a stream word in the first cycle after ``rst_n``
        rises.
-     - planned
+     - covered: top bench ``core_reset`` and ``fabric_reset``
    * - DR-9
      - Shift mode at FF. The last scan flop of r0_c2 drives the first scan
        flop of r0_c3 over about 2 um on another clock branch. Its clock-to-Q
@@ -131,7 +132,7 @@ First review
        chain segments and the tiles.
      - Sign-off timing in shift mode at the fast corner at both levels. Scan
        shift simulation through every chain of the routed top.
-     - planned
+     - planned: needs the routed top
    * - DR-10
      - The plan's own stores need 4,584 flops before the 1,920 pipeline flops
        of the distance units. The tile has about 7,000 flops and 33,000 cells
@@ -142,7 +143,8 @@ First review
        whose cell count comes nearest 26,000.
      - First synthesis record in runs/ with the cell count per unit and the
        chosen K.
-     - planned
+     - covered: first synthesis record in runs/. K = 12 still gives 47,300
+       cells and a 163.7 x 89.6 um tile
    * - DR-11
      - A three-cycle core reset during a jet burst. The output stage leaves
        reset before the reset wave reaches c5, takes the old jets and summary
@@ -152,7 +154,7 @@ First review
        ``rst_out_n``.
      - Top bench case with a short core reset in mid-traffic followed by
        clean events.
-     - planned
+     - covered: top bench ``core_reset``
    * - DR-12
      - Two constituents of pT 65535 at eta 300 merge. The saturated sum halves
        the reciprocal, and eta becomes 600, which wraps to -424.
@@ -160,7 +162,7 @@ First review
      - The reciprocal takes the unsaturated 17-bit sum. Only the stored pT
        saturates.
      - Tile bench case that merges saturated pT.
-     - planned
+     - covered: tile and top bench ``directed``
    * - DR-13
      - An empty input slot padded with ones reads sector 15, so every tile of
        the row takes it as a control word and may start clustering a partial
@@ -169,7 +171,7 @@ First review
      - The framer clears and counts every input slot whose sector is 12 to 15.
      - Top bench case with sectors 12 to 15 in input slots, checking the
        SLOTS_CLEARED count.
-     - planned
+     - covered: top bench ``directed``
    * - DR-14
      - The core was sized at 52% of the netlist area. Placement, repair and
        the clock tree add 8 to 24% on ASAP7, so the routed tile would measure
@@ -178,7 +180,7 @@ First review
      - Utilization is measured on the placed and routed tile, and the core is
        sized from 1.15 times the scan netlist's cell area.
      - Utilization script on the final tile database.
-     - planned
+     - planned: needs the routed tile
    * - DR-15
      - 80 ps of skew in the tile and 20 ps between tile clock pins use the
        whole 100 ps through the top, which leaves nothing for the top's own
@@ -187,7 +189,7 @@ First review
      - Tile skew at most 70 ps, tile clock pins matched to 15 ps, and 15 ps
        left for the top's own registers.
      - Clock insertion and skew scripts at the tile and through the top.
-     - planned
+     - planned: needs the clock trees
 
 Second review
 -------------
@@ -215,7 +217,7 @@ specification.
      - Row FIFOs of 64 words. The latency budget counts 50 cycles of drain,
        for 144 + 17 K cycles in all (348 at K = 12).
      - Top bench worst-case run.
-     - planned
+     - covered: top bench ``worst_case``
    * - R2-2
      - A core reset that ends between the two streams' last words of an
        event. The ports carry no event number, so the framer pairs the wrong
@@ -225,7 +227,7 @@ specification.
        word does not arrive within it is aborted as unpaired, so the partial
        event after the reset is discarded and the events after it are clean.
      - Top bench core reset run.
-     - planned
+     - covered: top bench ``core_reset``
    * - R2-3
      - The minimum event spacing had no reference point, so a trailer could
        reach a tile whose engine was still busy.
@@ -234,7 +236,7 @@ specification.
        event closes at the later of its two last words. An event that closes
        sooner is aborted and counted as early.
      - Top bench case with an early event.
-     - planned
+     - covered: top bench ``misaligned``
    * - R2-4
      - A fabric reset that is pipelined inside the register block loses an
        AHB transfer in the first cycle after the reset.
@@ -242,7 +244,7 @@ specification.
      - The AHB address-phase and response registers take ``hresetn``
        directly.
      - Top bench DR-8 case.
-     - planned
+     - covered: top bench ``fabric_reset``
 
 Not reviewed
 ------------

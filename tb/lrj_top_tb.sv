@@ -388,7 +388,7 @@ module lrj_top_tb;
   endfunction
 
   // pairs of pt 1 in every sector of a stream, alternately at the radius and one distance code
-  // inside it; a weight of 1.0 keeps every product exact
+  // inside it. a weight of 1.0 keeps every product exact.
   function automatic void boundary_words(input int stream, input int tie_eta, input int tie_phi, input int near_eta,
                                          input int near_phi, input bit grouped, output word_t words[$]);
     logic [39:0] firsts[$];
@@ -998,9 +998,9 @@ module lrj_top_tb;
   // output checks on the falling edge
 
   always @(negedge clk) begin
+    // scan_out is not judged, because the gate-level runs use the stitched
+    // netlist, in which it carries the chains; the scan shift simulation covers it
     if (core_checks_on) begin
-      if (scan_out !== 16'd0)
-        fail($sformatf("scan_out %h in functional mode", scan_out));
       if (jet_valid === 1'b1)
         take_output();
       else if (jet_valid !== 1'b0 || jet_last !== 1'b0 || jet_data !== 64'd0)
@@ -1117,8 +1117,6 @@ module lrj_top_tb;
         fail("hreadyout low");
       if (hresp !== 1'b0)
         fail("hresp not OKAY");
-      if (hscan_out !== 1'b0)
-        fail("hscan_out high in functional mode");
       if (read_phase) begin
         bit found;
         found = 1'b0;
