@@ -104,7 +104,7 @@ Offset   Name             Type  Reset       Contents
 0x000    ID               RO    0x4C524A31  block identifier
 0x004    JET_THRESHOLD    RW    0x00000050  15:0 jet threshold in pt units (20 GeV)
 0x008    R2               RW    0x0000CD2C  20:0 square of the clustering radius, in (pi/720)^2 units (R = 1.0)
-0x00C    BAND             RW    0x00000078  7:0 overlap band in phi units; a write above 240 stores 240
+0x00C    BAND             RW    0x00000078  7:0 overlap band in phi units; bits 7:0 of a write are taken, and a value above 240 stores 240
 0x010    STATUS           RO    0           sticky flags since the core reset: 0 early event, 1 unpaired event, 2 words dropped, 3 FIFO overflow, 4 slot cleared
 0x014    EVENTS_ACCEPTED  RO    0           15:0 accepted events, saturating
 0x018    EVENTS_ABORTED   RO    0           15:0 unpaired and early events, saturating
@@ -125,7 +125,9 @@ The core domain sends a snapshot of all of them through a handshake, one
 snapshot after another. A read returns the latest snapshot that has arrived,
 so values read together were taken in the same ``clk`` cycle, and a read
 while a counter moves returns either its value before or after the change,
-never a torn value.
+never a torn value. A change is readable within 16 ``hclk`` cycles (80 ns).
+A read in the cycle after a write to the same register returns the written
+value.
 
 Resets
 ------
@@ -141,7 +143,8 @@ core domain's copy of the configuration is not cleared: it holds the values
 last written. ``jet_valid`` is low from the third rising edge of ``clk``
 after ``rst_n`` is sampled low, because the reset reaches the output stage
 through two registers, and stays low until the first jet or trailer of a new
-event. The stream ports accept a word at the first rising
+event. Up to that cycle ``jet_*`` may still carry words of the event that the
+reset cut, and those words are correct. The stream ports accept a word at the first rising
 edge of ``clk`` at which ``rst_n`` is sampled high. The reset reaches the
 tiles of a row one cycle per tile, and the output stage's side of each row
 leaves reset together with the last tile of that row, so words that follow
