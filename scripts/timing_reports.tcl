@@ -1,0 +1,113 @@
+# usage: LEVEL=tile|top|model CORNER=ss|ff sta -no_init -exit scripts/timing_reports.tcl
+# Writes the timing reports that the clock, flat timing and Liberty checks
+# read: the tile alone, the top flat with its twelve tiles, or the top with
+# the tiles as their Liberty models. Times are in ps.
+set level $::env(LEVEL)
+set corner $::env(CORNER)
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/checks/timing/${level}_$corner"}]
+set netlist [dict create \
+  lrj_tile [expr {[info exists ::env(TILE_NETLIST)] ? $::env(TILE_NETLIST) : "build/lrj_tile/final/final.v"}] \
+  lrj_top [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/lrj_top/final/final.v"}]]
+set spef [dict create \
+  lrj_tile [expr {[info exists ::env(TILE_SPEF)] ? $::env(TILE_SPEF) : "build/lrj_tile/final/final.spef"}] \
+  lrj_top [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "build/lrj_top/final/final.spef"}]]
+set model [expr {[info exists ::env(TILE_LIB)] ? $::env(TILE_LIB) : "build/lrj_tile/views/lrj_tile_$corner.lib"}]
+
+suppress_msg 1212
+source scripts/timing_design.tcl
+file mkdir $report_dir
+
+# A slack or an arrival that the timer leaves at infinity means no path.
+proc figure {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return ""
+  }
+  return $value
+}
+
+sta::redirect_file_begin $report_dir/paths.rpt
+report_parasitic_annotation -report_unannotated
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+report_checks -path_delay min -fields {slew capacitance fanout} -digits 1
+sta::redirect_file_end
+
+# clock arrival at every register clock pin, clock gates aside
+set arrivals [open $report_dir/arrivals.tsv w]
+set clock_port [sta::get_port_pin [get_ports clk]]
+puts $arrivals "source\tclk\t[figure $clock_port arrival_min_rise]\t[figure $clock_port arrival_max_rise]"
+foreach pin [all_registers -clock_pins] {
+  if {[string match ICG* [[[$pin instance] cell] name]]} continue
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  puts $arrivals "[get_full_name $pin]\t[join $clocks ,]\t[figure $pin arrival_min_rise]\t[figure $pin arrival_max_rise]"
+}
+close $arrivals
+
+# Boundary figures of every tile port. A model pin is read where it stands.
+# In the flat design an output is read at its driver inside the tile and an
+# input at its loads inside the tile, which leaves out only the short wire
+# between the port and its port buffer.
+if {$level ne "tile"} {
+  set boundary [open $report_dir/boundary.tsv w]
+  foreach tile [lsort [lmap cell [get_cells u_tile_*] {get_full_name $cell}]] {
+    foreach pin [get_pins $tile/*] {
+      set port [get_property $pin name]
+      if {$port in {clk scan_en VDD VSS}} continue
+      set direction [get_property $pin direction]
+      if {$level eq "model"} {
+        set leaves [list $pin]
+      } else {
+        set leaves {}
+        foreach leaf [get_pins -quiet -of_objects [get_nets $tile/$port]] {
+          if {[get_property $leaf direction] eq $direction} {
+            lappend leaves $leaf
+          }
+        }
+      }
+      set setup {}
+      set hold {}
+      set late {}
+      set early {}
+      foreach leaf $leaves {
+        foreach edge {rise fall} {
+          set arrival_late [figure $leaf arrival_max_$edge]
+          set arrival_early [figure $leaf arrival_min_$edge]
+          set slack_late [figure $leaf slack_max_$edge]
+          set slack_early [figure $leaf slack_min_$edge]
+          if {$arrival_late ne ""} { lappend late $arrival_late }
+          if {$arrival_early ne ""} { lappend early $arrival_early }
+          if {$arrival_late ne "" && $slack_late ne ""} { lappend setup [expr {$arrival_late + $slack_late}] }
+          if {$arrival_early ne "" && $slack_early ne ""} { lappend hold [expr {$arrival_early - $slack_early}] }
+        }
+      }
+      if {$direction eq "input"} {
+        set values [list required_setup [expr {[llength $setup] ? [tcl::mathfunc::min {*}$setup] : ""}] \
+          required_hold [expr {[llength $hold] ? [tcl::mathfunc::max {*}$hold] : ""}]]
+      } else {
+        set values [list arrival_late [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] : ""}] \
+          arrival_early [expr {[llength $early] ? [tcl::mathfunc::min {*}$early] : ""}]]
+      }
+      foreach {kind value} $values {
+        puts $boundary "$tile\t$port\t$direction\t$kind\t$value"
+      }
+    }
+  }
+  close $boundary
+}
+
+# slack and annotation, written last so that its presence means the set is whole
+set summary [open $report_dir/summary.txt w]
+puts $summary "level $level"
+puts $summary "corner $corner"
+puts $summary [format "setup_wns %.2f" [sta::worst_slack -max]]
+puts $summary [format "setup_tns %.2f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_wns %.2f" [sta::worst_slack -min]]
+puts $summary [format "hold_tns %.2f" [sta::total_negative_slack -min]]
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+puts $summary "unannotated_drivers $unannotated"
+close $summary
