@@ -25,6 +25,37 @@ Model test                 the model's eviction test changed to         764 pass
 (tests/model/run)          victim > 0
 =========================  ===========================================  ============================================
 
+The checks that run on the final databases were written before those
+databases existed, and were tried on the placed and globally routed tile and
+the globally placed top. Each failed once on a broken copy.
+
+=========================  ===========================================  ============================================
+Check                      Broken input                                 Result
+=========================  ===========================================  ============================================
+Cells and utilization      tile database cut to 2 MB                    odb file is invalid, CHECK FAIL, exit 1
+SLVT share                 every other LVT cell swapped to SLVT         tile 51.31%, over 35%, exit 1
+Pass-through               ``cons_out_data[5]``'s port buffer fed from  no register drives it, and the simulation
+                           ``cons_in_data[5]``                          sees the output follow its input, exit 1
+Clock insertion and skew   one register's late arrival blanked          register has no arrival, exit 1
+Flat timing                hold line removed from the FF summary        summary lacks a figure, exit 1
+Liberty against flat       one model figure replaced by 12x4            unreadable figure, exit 1
+IR split                   a report with the tile's VDD drop at 1.3%    over the level's 1%, exit 1
+=========================  ===========================================  ============================================
+
+On the databases that exist (the tile after global routing, the top after
+global placement, parasitics estimated from placement) they printed the
+figures below. None of them is a sign-off figure.
+
+=====================  ==============================================
+Check                  Figure
+=====================  ==============================================
+Cells                  tile 55,097, top's own 29,342, all 690,506
+SLVT share             tile 4.48%, top 0.00%
+Utilization            52.15% of the 14,588 um2 core (after CTS)
+Pass-through           151 outputs, each from one register, no miss
+Tile clock             insertion 249.6 ps SS, 156.9 ps FF; skew 43.4 and 31.4 ps
+=====================  ==============================================
+
 The reset check's failing lines::
 
     unknown control output at cycle 398: cons_out_valid=0 jet_out_valid=x rst_out_n=1 sector_out=0100
