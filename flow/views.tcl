@@ -5,7 +5,21 @@ if {$view ne "lef"} {
 }
 source [file dirname [info script]]/common/session.tcl
 
-open_stage place
+# write_timing_model would count the clock port's driving cell into every
+# arc, so the constraints are read with set_driving_cell passing over clock
+# ports.
+set clock_ports {clk}
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set ports {}
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] ni $::clock_ports} { lappend ports $port }
+  }
+  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+}
+
+set ::clock_tree_built 1
+open_stage final/final
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 file mkdir $build_dir/views
 
@@ -14,13 +28,6 @@ if {$view eq "lef"} {
   exit
 }
 
-# write_timing_model would add the clock port's driving cell to every arc
-set_drive 0 [get_ports clk]
-
-# The placed tile has no clock tree, and its bare clock net would put about
-# 2 ns of insertion into the model. A trial tree, built here and not saved,
-# gives the model a realistic insertion until the clocked tile's views exist.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_timing_model -library_name ${block}_$view -cell_name $block $build_dir/views/${block}_$view.lib
