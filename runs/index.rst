@@ -13,7 +13,12 @@ Run    Level     Stage reached     WNS (ps)    TNS (ps)     Hold   Overflow  DRC
 2      lrj_tile  placement         -161        not kept     --     --        --     not kept    tile_placement
 3      lrj_tile  placement         -1.6        -4.5         --     --        --     6,935       tile_placement
 4      lrj_top   global placement  -695        not kept     --     0.245     --     not kept    top_placement
+5      lrj_tile  clock tree        -21.6       -545.6       -17.4  --        --     7,407       tile_route
+6      lrj_tile  global route      -26.1       -742.2       +14.3  0         --     7,607       tile_route
+7      lrj_tile  detailed route    --          --           --     --        1,795  --          tile_route
 =====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ===================
 
-Runs 1 to 4 used the RTL of commits 0c496d4 to ddbe682 (K = 12). Run 4 timed
-the top before any repair, with the placed tile's abstract and timing model.
+Runs 1 to 4 used the RTL of commits 0c496d4 to ddbe682 (K = 12), and runs 5
+to 7 that of commit 74d77ad. Run 4 timed the top before any repair, with the
+placed tile's abstract and timing model. Hold is the worst hold slack at FF.
+Run 7 gives the router's markers after its third pass; it had not ended.
