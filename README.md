@@ -7,8 +7,18 @@ jets into large-radius jets, and the top level (`lrj_top`) frames the two
 constituent streams, sequences events, holds the AHB-Lite registers and merges
 the jets into one output stream.
 
-The design is not signed off. It has reached placement at both levels; the
-clock trees, routing, GDS and the sign-off command's whole run are still open.
+![The tile after global routing](runs/lrj_tile_groute.png)
+
+The tile after its clock tree and global routing (run 6 of runs/index.rst,
+drawn by `scripts/placement_picture.py`): registers of the distance array
+(orange) and the minimum tree (red) along the north edge, the distance units
+(blue) across the middle, the merge (purple) to the west, the working array
+(cyan), jet queue (olive) and pass-through registers (black) along the south
+edge, and the combinational cells in grey.
+
+The design is not signed off. The tile has its clock tree and global routing,
+and its detailed routing had not ended. The top is placed. Routing of the top,
+the GDS of both levels and the sign-off command's whole runs are still open.
 
 ## Targets and results
 
@@ -21,9 +31,9 @@ clock trees, routing, GDS and the sign-off command's whole run are still open.
 | Cells per tile | about 26,000 (estimate) | 47,264 synthesized at K = 12 | runs/first_synthesis.rst | open, K = 12 is the lowest allowed |
 | Top's own cells | about 14,000 (estimate) | 29,233 synthesized | runs/first_synthesis.rst | open, FIFOs sized for the worst-case event |
 | Cells placed in all | about 326,000 (estimate) | about 597,000 synthesized | runs/first_synthesis.rst | open |
-| Tile utilization | 52% | 48.2% placed, no clock tree | runs/tile_placement.rst | measured on the routed tile later |
-| SLVT share | at most 35% | 2.7% placed tile | runs/tile_placement.rst | met for placement |
-| Tile clock insertion and skew | 350 ps, 80 ps | not built | | open |
+| Tile utilization | 52% | 52% after the clock tree and global route | runs/tile_route.rst | to be measured on the routed tile |
+| SLVT share | at most 35% | 4.3% of the tile after global route | runs/tile_route.rst | met so far |
+| Tile clock insertion and skew | 350 ps, 80 ps | 263 ps, 56 ps at SS after global route, no derates | runs/tile_route.rst | met at global route, not yet routed |
 | Clock insertion and skew through the top | 595 ps, 100 ps | not built | | open |
 | Static IR drop | 1% tile, 2% top | not run | | open |
 | One cycle per tile on each pass-through stream | exactly one | by construction, checked by the tile bench every cycle | tile bench | met in RTL |
