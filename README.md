@@ -13,8 +13,8 @@ The tile after its clock tree and global routing (run 6 of runs/index.rst,
 drawn by `scripts/placement_picture.py`): registers of the distance array
 (orange) and the minimum tree (red) along the north edge, the distance units
 (blue) across the middle, the merge (purple) to the west, the working array
-(cyan), jet queue (olive) and pass-through registers (black) along the south
-edge, and the combinational cells in grey.
+(cyan) and jet queue (olive) along the south edge with the pass-through
+registers (black) at its east end, and the combinational cells in grey.
 
 The design is not signed off. The tile has its clock tree and global routing,
 and its detailed routing had not ended. The top is placed. Routing of the top,
