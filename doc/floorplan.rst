@@ -34,15 +34,21 @@ out). The core is therefore sized as
 with the width W measured west to east. The utilization of 52% is low because
 the minimum search is wire-bound.
 
-=================================  ==============
-Quantity                           Plan
-=================================  ==============
-Outline (W x H)                    124 x 69 um
-Core area                          8,556 um²
-Scan netlist area for this size    about 3,870 um²
-Utilization target                 52%
-Expected routed utilization        49 to 56%
-=================================  ==============
+=================================  ===============  ===================
+Quantity                           Plan             First synthesis
+=================================  ===============  ===================
+Outline (W x H)                    124 x 69 um      163.728 x 89.640 um
+Core area                          8,556 um²        14,588 um²
+Scan netlist area                  about 3,870 um²  6,596 um²
+Utilization target                 52%              52%
+Expected routed utilization        49 to 56%        49 to 56%
+=================================  ===============  ===================
+
+The first synthesis at K = 12 fixed the outline. The tile is 330 rows high
+plus one empty row at the south and north edges, which keeps the outer power
+rails inside the die. Its height is 4 rows modulo 8 and its width a multiple
+of 0.432 um, so that the pins of abutted and mirrored tiles stay on the top's
+M4 and M5 tracks.
 
 The expected range follows from the growth of 8 to 24% against the 15% that
 the sizing allows. The final outline is rounded up to whole rows (0.270 um) and
@@ -88,17 +94,22 @@ Top
 Top outline
 ~~~~~~~~~~~
 
-===============================================  ==========
-Quantity                                         Plan
-===============================================  ==========
-West column (framer, sequencer, register block)  30 um
-Six tiles                                        6 x 124 um
-East column (output stage)                       15 um
-Width                                            790 um
-Two tile rows                                    2 x 69 um
-Channel                                          8 um
-Height                                           148 um
-===============================================  ==========
+===============================================  ==========  ================
+Quantity                                         Plan        First floorplan
+===============================================  ==========  ================
+West column (framer, sequencer, register block)  30 um       70.0 um
+Six tiles                                        6 x 124 um  6 x 163.728 um
+East column (output stage)                       15 um       16.8 um
+Width                                            790 um      1,069.2 um
+Two tile rows                                    2 x 69 um   2 x 89.640 um
+Channel                                          8 um        7.56 um
+Height                                           148 um      186.84 um
+===============================================  ==========  ================
+
+The first floorplan sized both columns by the tile's rule from the top's own
+cell area. The framer's two 64-word FIFOs hold about 10,700 flops, so the west
+column is more than twice the planned width. The channel is 28 rows, the
+nearest height that keeps the mirrored row's pins on the M4 tracks.
 
 The width is 30 + 744 + 15 = 789 um, rounded to 790 um. The rows and the
 channel take 146 um of the 148 um height. The channel may widen to its limit of
