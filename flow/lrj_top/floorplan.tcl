@@ -1,5 +1,4 @@
 set db_block [ord::get_db_block]
-set dbu [$db_block getDbUnitsPerMicron]
 set tile [[ord::get_db] findMaster $tile_master]
 set tile_width [ord::dbu_to_microns [$tile getWidth]]
 set tile_height [ord::dbu_to_microns [$tile getHeight]]
@@ -8,30 +7,136 @@ if {[llength $tiles] != 12} {
   error "expected 12 tiles, found [llength $tiles]"
 }
 
-# The output stage goes to the east column and the rest of the top's own
-# cells to the west column. Each column is sized like the tile, from 1.15
-# times its cell area at 52%, and never narrower than planned.
-set area {west 0.0 east 0.0}
-foreach inst [$db_block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set side [expr {[string match u_output* [$inst getName]] ? "east" : "west"}]
-  dict set area $side [expr {[dict get $area $side] + [$master getArea] / double($dbu * $dbu)}]
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DLL|ICG)} [[$inst getMaster] getName]]
 }
+
+# the logic that drives the given pins, back to registers, ports and tiles
+proc input_cone {pins} {
+  set cone {}
+  set seen {}
+  for {set n 0} {$n < [llength $pins]} {incr n} {
+    set net [[lindex $pins $n] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach driver [$net getITerms] {
+      set inst [$driver getInst]
+      if {![$driver isOutputSignal] || [[$inst getMaster] isBlock] || [is_register $inst] || [dict exists $cone $inst]} continue
+      dict set cone $inst 1
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} { lappend pins $pin }
+      }
+    }
+  }
+  return [dict keys $cone]
+}
+
+# a unit's registers and the logic in front of them and of its output ports
+proc unit_cells {pattern ports} {
+  set cells {}
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [is_register $inst]} {
+      lappend cells $inst
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} { lappend pins $pin }
+      }
+    }
+  }
+  # The registers in front of an output port take the port's name, not the
+  # unit's, so they are found through the port's cone.
+  set port_pins {}
+  foreach port [get_ports -quiet $ports] {
+    lappend port_pins {*}[[[sta::sta_to_db_port $port] getNet] getITerms]
+  }
+  set port_cone [input_cone $port_pins]
+  foreach inst $port_cone {
+    lappend port_pins {*}[$inst getITerms]
+  }
+  foreach pin $port_pins {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach driver [$net getITerms] {
+      set inst [$driver getInst]
+      if {[$driver isOutputSignal] && [is_register $inst]} {
+        lappend cells $inst
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} { lappend pins $input }
+        }
+      }
+    }
+  }
+  return [lsort -unique [concat $cells $port_cone [input_cone $pins]]]
+}
+
+proc cell_area {cells} {
+  set area 0.0
+  foreach inst $cells {
+    set area [expr {$area + [[$inst getMaster] getArea] / 1e6}]
+  }
+  return $area
+}
+
+# The output stage fills the east column, the register block a strip at the
+# south end of the west column beside the AHB-Lite pins, and the framer and
+# sequencer the rest of the west column. Register names alone would leave
+# their logic to the west column, so each unit takes its input cones too.
+set east_cells [unit_cells u_output.* {jet_*}]
+set register_cells [unit_cells u_regs.* {hrdata* hreadyout hresp}]
+
+# Logic that also feeds the west column's registers or the first tiles, such
+# as the inverter on the core reset, stays in the west column beside them.
+set claimed {}
+foreach inst [concat $east_cells $register_cells] {
+  if {[is_register $inst]} { dict set claimed $inst 1 }
+}
+set west_pins {}
+foreach inst [$db_block getInsts] {
+  if {[dict exists $claimed $inst] || !([is_register $inst] || [[$inst getMaster] isBlock])} continue
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal]} { lappend west_pins $pin }
+  }
+}
+set shared {}
+foreach inst [input_cone $west_pins] { dict set shared $inst 1 }
+
+set assigned {}
+set units {}
+foreach {unit cells} [list east $east_cells registers $register_cells] {
+  set kept {}
+  foreach inst $cells {
+    if {[dict exists $shared $inst] || [dict exists $assigned $inst]} continue
+    lappend kept $inst
+    dict set assigned $inst 1
+  }
+  dict set units $unit $kept
+}
+set west_cells {}
+foreach inst [$db_block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![dict exists $assigned $inst]} { lappend west_cells $inst }
+}
+dict set units west $west_cells
 
 # The channel is 4 rows modulo 8 tall, so that the mirrored row keeps its
 # pins on the M4 tracks.
 set channel_rows [expr {8 * round(($channel_height / $kit_row_height - 4) / 8.0) + 4}]
 set channel [expr {$channel_rows * $kit_row_height}]
 set height [expr {2 * $tile_height + $channel}]
-set widths {}
-foreach {side planned} [list west $west_width east $east_width] {
-  set needed [expr {$area_growth * [dict get $area $side] / $core_utilization / $height}]
-  dict set widths $side [expr {0.432 * ceil(max($planned, $needed) / 0.432)}]
+
+# Each column is sized like the tile, from 1.15 times its cell area at 52%,
+# and never narrower than planned. The register strip is sized the same way.
+set areas {}
+dict for {unit cells} $units {
+  dict set areas $unit [cell_area $cells]
 }
-set west [dict get $widths west]
-set east [dict get $widths east]
+proc column_width {area planned} {
+  set needed [expr {$::area_growth * $area / $::core_utilization / $::height}]
+  return [expr {0.432 * ceil(max($planned, $needed) / 0.432)}]
+}
+set west [column_width [expr {[dict get $areas west] + [dict get $areas registers]}] $west_width]
+set east [column_width [dict get $areas east] $east_width]
 set width [expr {$west + 6 * $tile_width + $east}]
+set register_rows [expr {int(ceil($area_growth * [dict get $areas registers] / $core_utilization / $west / $kit_row_height))}]
 
 # The rows start one row in from the south and north edges, so that the
 # outer rails and their vias stay inside the die. The tiles reach the edges.
@@ -41,9 +146,10 @@ source $kit_dir/openRoad/make_tracks.tcl
 
 set report [open $report_dir/floorplan.rpt w]
 puts $report [format "tile %.3f x %.3f um" $tile_width $tile_height]
-dict for {side value} $area {
-  puts $report [format "%s cells %.1f um2, column %.3f um wide" $side $value [dict get $widths $side]]
+dict for {unit cells} $units {
+  puts $report [format "%-9s %5d cells %7.1f um2" $unit [llength $cells] [dict get $areas $unit]]
 }
+puts $report [format "west column %.3f um, register strip %d rows, east column %.3f um" $west $register_rows $east]
 puts $report [format "channel %.3f um, %d rows" $channel $channel_rows]
 puts $report [format "outline %.3f x %.3f um" $width $height]
 close $report
@@ -62,12 +168,28 @@ foreach inst [$db_block getInsts] {
 
 cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $tile_halo_x -halo_width_y $kit_row_height
 
-# The channel is kept for the clock trunk and the scan_en buffers. Global
-# placement ignores a soft blockage, so this one is hard, and the clock stage
-# makes it soft before it places the trunk.
-odb::dbBlockage_create $db_block \
-  [ord::microns_to_dbu $west] [ord::microns_to_dbu $tile_height] \
-  [ord::microns_to_dbu [expr {$west + 6 * $tile_width}]] [ord::microns_to_dbu [expr {$tile_height + $channel}]]
+# Each unit is fenced into its area. The fences are inclusive, so that
+# repair buffers, which join no group, can still be placed inside them. With
+# every logic cell fenced, the channel takes only buffers (the clock trunk, the
+# scan_en tree and repeaters on nets that cross the array), so it needs no
+# placement blockage. A hard blockage would also count in full against every
+# fence in global placement and push each over 100% (GPL-0301).
+proc fence {name cells x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+}
+set core_bottom $kit_row_height
+set core_top [expr {$height - $kit_row_height}]
+set strip_top [expr {$core_bottom + $register_rows * $kit_row_height}]
+fence registers [dict get $units registers] 0 $core_bottom $west $strip_top
+fence west [dict get $units west] 0 $strip_top $west $core_top
+fence east [dict get $units east] [expr {$width - $east}] $core_bottom $width $core_top
 
 # pins along one edge, from a start position at a fixed pitch
 proc place_edge {names edge layer start pitch} {
@@ -109,10 +231,13 @@ place_edge [concat jet_valid jet_last [bits jet_data 64] [lrange [bits scan_out 
 place_edge [lrange [bits scan_out 16] 8 15] \
   east $pin_layer_side [expr {0.012 + $track * round(($upper + 20.0) / $track)}] $side_pitch
 
-# south edge: the AHB-Lite slave under the west column, clk at the middle
+# south edge: the AHB-Lite slave under the west column
 place_edge [concat hclk hresetn hsel hwrite hready hreadyout hresp hscan_in hscan_out [bits htrans 2] [bits hsize 3] \
   [bits haddr 12] [bits hwdata 32] [bits hrdata 32]] south $pin_layer_south [expr {0.012 + 20 * $track}] $south_pitch
-place_edge clk south $pin_layer_south [expr {0.012 + $track * round($width / 2 / $track)}] 0
+
+# clk enters under the root of the trunk, at the middle of the array rather
+# than of the die, and lands over the tiles, which block every layer up to M6
+place_edge clk south $pin_layer_clock [expr {$west + 3 * $tile_width}] 0
 
 # taps in the rows that remain
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -27,9 +27,33 @@ foreach inst [scan_flops] {
   lappend $side $inst
 }
 
+# Flops behind one clock gate follow each other, ordered by location, and the
+# gates' groups follow each other from south to north. A hop between two gated
+# branches needs hold buffers. In plain location order the chains left 12,400
+# hold misses after the clock tree, and in this order 216.
+proc by_clock_branch {flops} {
+  set branches {}
+  foreach inst $flops {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net members} $branches {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [$inst getLocation] 1]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $net $members]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+    lappend ordered {*}[serpentine [lindex $item 2] $::scan_column_width]
+  }
+  return $ordered
+}
+
 if {$scan_by_location} {
-  set west_groups [split_even [by_y $west] $scan_chains]
-  set east_groups [split_even [by_y $east] $scan_chains]
+  set west_groups [split_even [by_clock_branch $west] $scan_chains]
+  set east_groups [split_even [by_clock_branch $east] $scan_chains]
   set fabric [serpentine $fabric $scan_column_width]
 } else {
   set west_groups [split_even [lsort -command compare_names $west] $scan_chains]
@@ -44,10 +68,6 @@ for {set n 0} {$n < $scan_chains} {incr n} {
   set bit [expr {$n % 8}]
   set head [lindex $west_groups $n]
   set tail [lindex $east_groups $n]
-  if {$scan_by_location} {
-    set head [serpentine $head $scan_column_width]
-    set tail [serpentine $tail $scan_column_width]
-  }
   lappend chain_lengths [list [llength $head] [llength $tail]]
 
   # the latch holds the bit through the low phase for the tile's first flop
@@ -57,3 +77,13 @@ for {set n 0} {$n < $scan_chains} {incr n} {
 }
 stitch $fabric [port_net hscan_in] [port_net hscan_out]
 lappend chain_lengths [list fabric [llength $fabric]]
+
+# The fences have done their work once the cells are placed globally, and
+# are removed here. With them the legalizer ran for over 15 minutes, and
+# without them it took seconds and moved no cell more than 3.1 um.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}

@@ -20,6 +20,7 @@ set core_utilization 0.52
 set area_growth 1.15
 set pin_layer_side M4
 set pin_layer_south M5
+set pin_layer_clock M7
 
 # routing
 set min_routing_layer M2

@@ -1,0 +1,72 @@
+source [file dirname [info script]]/../common/session.tcl
+source $flow_dir/common/reports.tcl
+source $flow_dir/common/backend.tcl
+source $flow_dir/$block/clock.tcl
+
+open_stage place
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# trunk and taps
+set columns [build_clock_trunk]
+
+# column trees, clock gates and the fabric clock
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -clk_nets [leaf_clock_nets $columns] {*}$clock_tree_options
+
+set ::clock_tree_built 1
+read_constraints func
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+report_clock_tree cts_trunk
+
+set middle [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]] / 2}]
+set report [open $report_dir/cts_alignment.rpt w]
+
+# The tree builder puts a column's free flops under a buffer of their own and
+# reaches them about 45 ps before the flops behind the clock gates, whose
+# branches add the gate and a subtree. The free flops are delayed to match,
+# so that each column takes one narrow window.
+dict for {side column} $columns {
+  set net [lindex $column 0]
+  set free_net [[ord::get_db_block] findNet [$net getName]_regs]
+  if {$free_net eq "NULL"} {
+    error "no subtree of free flops under [$net getName]"
+  }
+  set driver [[$free_net getFirstOutput] getInst]
+  set gated [column_arrival $side $middle 1]
+  lassign [delay_until $driver clock_free_$side $gated "column_arrival $side $middle 0"] count arrival
+  puts $report [format "%s column: %d delay buffers on the free flops, %.1f ps against %.1f behind the gates" \
+    $side $count $arrival $gated]
+}
+
+# The top's own flops must fall inside the window of the tiles' flops, which
+# arrive the tile's insertion after its clk pin. Delay buffers go in front of
+# each column's tree until its mean arrival reaches the middle of that window.
+set insertion [tile_insertion [dict get $block_libs ss]]
+set target [expr {[tile_pin_arrival] + ([dict get $insertion min] + [dict get $insertion max]) / 2}]
+puts $report [format "tile pins %.1f ps, tile insertion %.1f to %.1f ps, target %.1f ps" \
+  [tile_pin_arrival] [dict get $insertion min] [dict get $insertion max] $target]
+dict for {side column} $columns {
+  set driver [[[lindex $column 0] getFirstOutput] getInst]
+  lassign [delay_until $driver clock_delay_$side $target "column_arrival $side $middle"] count arrival
+  puts $report [format "%s column: %d delay buffers, mean arrival %.1f ps" $side $count $arrival]
+}
+close $report
+
+# repair at both corners
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
+repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+check_unconstrained
+report_stage cts
+report_clock_tree cts
+save_stage cts
