@@ -16,9 +16,12 @@ Run    Level     Stage reached     WNS (ps)    TNS (ps)     Hold   Overflow  DRC
 5      lrj_tile  clock tree        -21.6       -545.6       -17.4  --        --     7,407       tile_route
 6      lrj_tile  global route      -26.1       -742.2       +14.3  0         --     7,607       tile_route
 7      lrj_tile  detailed route    --          --           --     --        1,795  --          tile_route
+8      lrj_top   placement         +4.9        0            --     0.099     --     not kept    top_placement
+9      lrj_top   clock tree        +13.8       0            -42.8  --        --     not kept    top_placement
 =====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ===================
 
 Runs 1 to 4 used the RTL of commits 0c496d4 to ddbe682 (K = 12), and runs 5
 to 7 that of commit 74d77ad. Run 4 timed the top before any repair, with the
 placed tile's abstract and timing model. Hold is the worst hold slack at FF.
 Run 7 gives the router's markers after its third pass; it had not ended.
+Runs 8 and 9 used commit 74d77ad's RTL with the top's fences and trunk.
