@@ -131,11 +131,13 @@ East   ``jet_valid``, ``jet_last``, ``jet_data[63:0]`` in the middle,      M4
        north half
 South  ``hclk``, ``hresetn``, the AHB-Lite ports, ``hscan_in`` and          M5
        ``hscan_out`` along the west column
-South  ``clk`` at the middle of the edge                                   M7
+South  ``clk`` at the middle of the tile array                             M7
 =====  ==================================================================  =====
 
-The middle of the south edge lies over tile r0_c2, which uses every layer up to
-M6, so ``clk`` enters on M7.
+``clk`` sits under the root of the trunk at the middle of the tile array
+(x = 558.6 um in the first floorplan), 2.3% of the width from the middle of
+the die, because the west column is wider than the east one. It lies over a
+tile of row 0, which uses every layer up to M6, so ``clk`` enters on M7.
 
 Clocks
 ------
@@ -143,11 +145,14 @@ Clocks
 Core clock
 ~~~~~~~~~~
 
-``clk`` enters at the middle of the south edge and climbs over r0_c2 on M7 to
-the channel. There it drives a balanced trunk along the channel, with one tap
-between the two tiles of each column and branches to the west and east
-columns. Each tap sits between the ``clk`` pins of the two tiles of its column,
-4 um from each, so the twelve tile pins are matched by construction. The M7 via
+``clk`` enters on the south edge under the middle of the tile array and
+climbs on M7 to the channel. There it drives a balanced trunk along the
+channel: the root, a repeater and two levels of buffers, each last buffer
+driving the ``clk`` pins of the two tiles of its column from half a tile width
+away, so every tile pin sees the same cells and wire and the twelve pins are
+matched by construction. Branches from the trunk feed the west and east
+columns, whose flops get delay buffers that bring them to the middle of the
+tiles' register window. The M7 via
 stacks that join the top's M8 straps to the tiles' M6 pins are kept out of the
 climb's lane over r0_c2.
 
