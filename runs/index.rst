@@ -23,5 +23,5 @@ Run    Level     Stage reached     WNS (ps)    TNS (ps)     Hold   Overflow  DRC
 Runs 1 to 4 used the RTL of commits 0c496d4 to ddbe682 (K = 12), and runs 5
 to 7 that of commit 74d77ad. Run 4 timed the top before any repair, with the
 placed tile's abstract and timing model. Hold is the worst hold slack at FF.
-Run 7 gives the router's markers after its third pass; it had not ended.
+Run 7 gives the router's markers after its third pass; it was stopped there.
 Runs 8 and 9 used commit 74d77ad's RTL with the top's fences and trunk.

@@ -53,9 +53,10 @@ end-of-line keep-out violations::
     [INFO DRT-0199]   Number of violations = 2461.
     [INFO DRT-0199]   Number of violations = 1795.
 
-The run had not ended when this record was written, so the ECO, the final
-database, the GDS, the routed views and the whole sign-off run have not been
-made. The next run should lower M2's share in global routing (a larger
+The run was stopped at the start of its fourth pass, when the work session
+that had started it ended, so the ECO, the final database, the GDS, the
+routed views and the whole sign-off run have not been made. Detailed routing
+must be run again from the global-route database. The next run should lower M2's share in global routing (a larger
 capacity adjustment on M2) so that detailed routing starts from fewer
 markers. The load on the machine was about 15 through the run, which also
 slowed it.

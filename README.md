@@ -17,7 +17,7 @@ drawn by `scripts/placement_picture.py`): registers of the distance array
 registers (black) at its east end, and the combinational cells in grey.
 
 The design is not signed off. The tile has its clock tree and global routing,
-and its detailed routing had not ended. The top is placed. Routing of the top,
+and its first detailed routing was stopped after three passes. The top is placed. Routing of the top,
 the GDS of both levels and the sign-off command's whole runs are still open.
 
 ## Targets and results
