@@ -54,7 +54,9 @@ The test command, which CI (`.ci/run`) runs:
 
 It runs the model test, the four-state reset simulations, the benches with
 mutants at both levels, the tile's flow through global placement, the early
-sign-off of both levels and the floorplan check. `make` builds both levels
+sign-off of both levels and the floorplan check. It took about 40 minutes on
+a loaded 15-core machine, twice the aim of 20 minutes, and the top's mutants
+(twelve tiles simulated as RTL, 50 mutants) take about half of that. `make` builds both levels
 through the latest implemented stage, and `make units` reports the tile's
 cells per unit.
 
