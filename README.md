@@ -39,7 +39,21 @@ the GDS of both levels and the sign-off command's whole runs are still open.
 | One cycle per tile on each pass-through stream | exactly one | by construction, checked by the tile bench every cycle | tile bench | met in RTL |
 | Tile Liberty against flat timing | within 10 ps | not run | | open |
 
-Open items of the sign-off command stand in `signoff/pending` and `tb/pending`.
+Open items of the sign-off command, and the misses of the project's own
+checks, stand in `signoff/pending`.
+
+Known weaknesses:
+
+- An event whose two streams both lose their `last` word stays open until the
+  next core reset, because the pairing window starts only at a `last` word.
+- The top's benches catch 26 of 30 drawn mutants, exactly the bar. One
+  survivor changes a phi bit of a band jet, which the output stage always
+  drops, and the other three change single array or capture bits of one tile.
+- Five tile mutants of a second draw survive. Each was reasoned to change no
+  output, but the sign-off command's proof did not settle them
+  (runs/bench_faults.rst).
+- The scan shift simulation has run on the tile's netlists only, not through
+  the top's chains.
 
 ## Using the repository
 
