@@ -46,9 +46,11 @@ Known weaknesses:
 
 - An event whose two streams both lose their `last` word stays open until the
   next core reset, because the pairing window starts only at a `last` word.
-- The top's benches catch 26 of 30 drawn mutants, exactly the bar. One
-  survivor changes a phi bit of a band jet, which the output stage always
-  drops, and the other three change single array or capture bits of one tile.
+- The top's benches catch 26 of 30 drawn mutants, exactly the bar, and 18 of
+  20 in control logic. One survivor changes a phi bit of a band jet, which the
+  output stage always drops. The other three change single array or capture
+  bits of one tile, and two more change the band-jet counters of one tile's
+  jet queue. These five still need better tests.
 - Five tile mutants of a second draw survive. Each was reasoned to change no
   output, but the sign-off command's proof did not settle them
   (runs/bench_faults.rst).
