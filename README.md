@@ -9,7 +9,7 @@ the jets into one output stream.
 
 ![The tile after global routing](runs/lrj_tile_groute.png)
 
-The tile after its clock tree and global routing (run 6 of runs/index.rst,
+The tile after its clock tree and global routing (run 6 of the table of runs,
 drawn by `scripts/placement_picture.py`): registers of the distance array
 (orange) and the minimum tree (red) along the north edge, the distance units
 (blue) across the middle, the merge (purple) to the west, the working array
@@ -27,13 +27,13 @@ the GDS of both levels and the sign-off command's whole runs are still open.
 | Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench, ddbe682 | met |
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs, ddbe682 | met |
 | Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench, ddbe682 | met |
-| Setup at SS, placed tile, ideal clocks | WNS no worse than -56 ps at this stage | -1.6 ps | runs/tile_placement.rst, efff516 | met for placement |
-| Cells per tile | about 26,000 (estimate) | 47,264 synthesized at K = 12 | runs/first_synthesis.rst | open, K = 12 is the lowest allowed |
-| Top's own cells | about 14,000 (estimate) | 29,233 synthesized | runs/first_synthesis.rst | open, FIFOs sized for the worst-case event |
-| Cells placed in all | about 326,000 (estimate) | about 597,000 synthesized | runs/first_synthesis.rst | open |
-| Tile utilization | 52% | 52% after the clock tree and global route | runs/tile_route.rst | to be measured on the routed tile |
-| SLVT share | at most 35% | 4.3% of the tile after global route | runs/tile_route.rst | met so far |
-| Tile clock insertion and skew | 350 ps, 80 ps | 263 ps, 56 ps at SS after global route, no derates | runs/tile_route.rst | met at global route, not yet routed |
+| Setup at SS, placed tile, ideal clocks | WNS no worse than -56 ps at this stage | -1.6 ps | run 3, Tile placement at the slow corner, efff516 | met for placement |
+| Cells per tile | about 26,000 (estimate) | 47,264 synthesized at K = 12 | run 1, First synthesis and the choice of K | open, K = 12 is the lowest allowed |
+| Top's own cells | about 14,000 (estimate) | 29,233 synthesized | run 1, First synthesis and the choice of K | open, FIFOs sized for the worst-case event |
+| Cells placed in all | about 326,000 (estimate) | about 597,000 synthesized | run 1, First synthesis and the choice of K | open |
+| Tile utilization | 52% | 52% after the clock tree and global route | run 6, Tile clock tree and routing | to be measured on the routed tile |
+| SLVT share | at most 35% | 4.3% of the tile after global route | run 6, Tile clock tree and routing | met so far |
+| Tile clock insertion and skew | 350 ps, 80 ps | 263 ps, 56 ps at SS after global route, no derates | run 6, Tile clock tree and routing | met at global route, not yet routed |
 | Clock insertion and skew through the top | 595 ps, 100 ps | not built | | open |
 | Static IR drop | 1% tile, 2% top | not run | | open |
 | One cycle per tile on each pass-through stream | exactly one | by construction, checked by the tile bench every cycle | tile bench | met in RTL |
@@ -53,7 +53,7 @@ Known weaknesses:
   jet queue. These five still need better tests.
 - Five tile mutants of a second draw survive. Each was reasoned to change no
   output, but the sign-off command's proof did not settle them
-  (runs/bench_faults.rst).
+  (run record Tile bench findings on the first RTL).
 - The scan shift simulation has run on the tile's netlists only, not through
   the top's chains.
 
