@@ -6,19 +6,19 @@ corner (SS, 0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty;
 before the clock tree the clocks are ideal. Area is the standard-cell area of
 the stage's database. A dash means the stage does not give the figure.
 
-=====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ===================
+=====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ======================================
 Run    Level     Stage reached     WNS (ps)    TNS (ps)     Hold   Overflow  DRC    Area (um2)  Record
-=====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ===================
-1      lrj_tile  synthesis, K 12   --          --           --     --        --     6,167       first_synthesis
-2      lrj_tile  placement         -161        not kept     --     --        --     not kept    tile_placement
-3      lrj_tile  placement         -1.6        -4.5         --     --        --     6,935       tile_placement
-4      lrj_top   global placement  -695        not kept     --     0.245     --     not kept    top_placement
-5      lrj_tile  clock tree        -21.6       -545.6       -17.4  --        --     7,407       tile_route
-6      lrj_tile  global route      -26.1       -742.2       +14.3  0         --     7,607       tile_route
-7      lrj_tile  detailed route    --          --           --     --        1,795  --          tile_route
-8      lrj_top   placement         +4.9        0            --     0.099     --     not kept    top_placement
-9      lrj_top   clock tree        +13.8       0            -42.8  --        --     not kept    top_placement
-=====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ===================
+=====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ======================================
+1      lrj_tile  synthesis, K 12   --          --           --     --        --     6,167       First synthesis and the choice of K
+2      lrj_tile  placement         -161        not kept     --     --        --     not kept    Tile placement at the slow corner
+3      lrj_tile  placement         -1.6        -4.5         --     --        --     6,935       Tile placement at the slow corner
+4      lrj_top   global placement  -695        not kept     --     0.245     --     not kept    Top through global placement
+5      lrj_tile  clock tree        -21.6       -545.6       -17.4  --        --     7,407       Tile clock tree and routing
+6      lrj_tile  global route      -26.1       -742.2       +14.3  0         --     7,607       Tile clock tree and routing
+7      lrj_tile  detailed route    --          --           --     --        1,795  --          Tile clock tree and routing
+8      lrj_top   placement         +4.9        0            --     0.099     --     not kept    Top through global placement
+9      lrj_top   clock tree        +13.8       0            -42.8  --        --     not kept    Top through global placement
+=====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ======================================
 
 Runs 1 to 4 used the RTL of commits 0c496d4 to ddbe682 (K = 12), and runs 5
 to 7 that of commit 74d77ad. Run 4 timed the top before any repair, with the
