@@ -22,12 +22,18 @@ build/lrj_tile/stamps/route: build/lrj_tile/groute.odb flow/route.tcl $(backend_
 build/lrj_tile/route.odb build/lrj_tile/route.spef &: build/lrj_tile/stamps/route
 	BLOCK=lrj_tile $(OPENROAD) flow/route.tcl > build/lrj_tile/logs/route.log 2>&1
 
-# last fixes on the routed database
+# last fixes on the routed database; a session that stops on a pin without
+# access point (status 3) is run again fresh, at most four times
 build/lrj_tile/stamps/eco: build/lrj_tile/route.odb build/lrj_tile/route.spef flow/lrj_tile/eco.tcl flow/common/eco.tcl flow/lrj_tile/launch.tcl flow/lrj_tile/clock.tcl constraints/lrj_tile.func.sdc $(backend_session) FORCE
 	$(stamp)
 
 build/lrj_tile/eco.odb: build/lrj_tile/stamps/eco
-	BLOCK=lrj_tile $(OPENROAD) flow/lrj_tile/eco.tcl > build/lrj_tile/logs/eco.log 2>&1
+	rm -f build/lrj_tile/eco_access.nets
+	for attempt in 1 2 3 4; do \
+	  BLOCK=lrj_tile $(OPENROAD) flow/lrj_tile/eco.tcl > build/lrj_tile/logs/eco.log 2>&1 && break; \
+	  status=$$?; cp build/lrj_tile/logs/eco.log build/lrj_tile/logs/eco_attempt$$attempt.log; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then exit $$status; fi; \
+	done
 
 # fill, hand-off files and parasitics
 build/lrj_tile/stamps/final: build/lrj_tile/eco.odb flow/final.tcl constraints/lrj_tile.func.sdc $(backend_session) FORCE

@@ -27,12 +27,18 @@ build/lrj_top/stamps/route: build/lrj_top/groute.odb flow/route.tcl $(backend_se
 build/lrj_top/route.odb build/lrj_top/route.spef &: build/lrj_top/stamps/route
 	BLOCK=lrj_top $(OPENROAD) flow/route.tcl > build/lrj_top/logs/route.log 2>&1
 
-# last fixes on the routed database
+# last fixes on the routed database; a session that stops on a pin without
+# access point (status 3) is run again fresh, at most four times
 build/lrj_top/stamps/eco: build/lrj_top/route.odb build/lrj_top/route.spef flow/lrj_top/eco.tcl flow/common/eco.tcl flow/lrj_top/clock.tcl flow/lrj_top/setup.tcl constraints/lrj_top.func.sdc $(block_views_lrj_top) $(backend_session) FORCE
 	$(stamp)
 
 build/lrj_top/eco.odb: build/lrj_top/stamps/eco
-	BLOCK=lrj_top $(OPENROAD) flow/lrj_top/eco.tcl > build/lrj_top/logs/eco.log 2>&1
+	rm -f build/lrj_top/eco_access.nets
+	for attempt in 1 2 3 4; do \
+	  BLOCK=lrj_top $(OPENROAD) flow/lrj_top/eco.tcl > build/lrj_top/logs/eco.log 2>&1 && break; \
+	  status=$$?; cp build/lrj_top/logs/eco.log build/lrj_top/logs/eco_attempt$$attempt.log; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then exit $$status; fi; \
+	done
 
 # fill, hand-off files and parasitics
 build/lrj_top/stamps/final: build/lrj_top/eco.odb flow/final.tcl flow/lrj_top/setup.tcl constraints/lrj_top.func.sdc $(block_views_lrj_top) $(backend_session) FORCE

@@ -259,5 +259,29 @@ ECO had changed neither that flop nor the cells beside it in its row, and
 had not touched its scan enable net. Two changes were tried and did not
 help: destroying the wires of every net on the cells within half a micron
 of a changed cell (1,306 nets), and legalizing new and changed cells a site
-clear of their neighbours. The stage now catches DRT-1231, destroys the wires
-of the named pin's net and routes again, at most three times.
+clear of their neighbours. The stage then caught DRT-1231, destroyed the
+wires of the named pin's net and routed again in the same session. That
+second route got past the error but began from the stopped route's state
+(628 markers at 10% of its first pass, where the first route had had none)
+and ended after 64 passes with 628 markers: 366 metal spacing, 152 shorts
+and 96 end-of-line keep-out, 297 of them against the M1 and M2 rails.
+
+The stage now ends with status 3 on DRT-1231, after adding the pin's net to
+a list in the build folder, and make runs it again in a fresh session, which
+destroys the listed nets' wires along with those of the changed cells (at
+most four sessions). The first session stopped as before, 15 minutes into
+the route, naming ``net5557`` (the flop's scan enable). The second routed
+clean::
+
+    nets routed again: 245, of which named by DRT-1231: 1
+    pass  0   927 markers   21.8 min
+    pass  1   587 markers   21.8 min
+    pass  2   579 markers    9.2 min
+    pass  3     6 markers    9.2 min
+    pass  4     0 markers    0.9 min
+    detailed route 1 h 03 min on 8 threads, peak 20.2 GB
+
+The final database (run 19) has +9.0 ps of setup at SS, +72.9 ps at FF, and
++14.4 ps of hold at FF (+24.2 ps at SS) by the router's extraction, at 52%
+utilization with 5.5% SLVT cells. Its insertion at SS is 178.3 to 255.4 ps
+with the 5% derates.

@@ -30,7 +30,15 @@ proc repair_routed {} {
     $inst setPlacementStatus PLACED
   }
 
-  # The router keeps old wires on nets whose pins moved, so those wires go.
+  # The router keeps old wires on nets whose pins moved, so those wires go,
+  # and so do those of nets named by an earlier attempt's DRT-1231.
+  set access_file $::build_dir/eco_access.nets
+  set access_nets {}
+  if {[file exists $access_file]} {
+    set stream [open $access_file]
+    set access_nets [split [string trim [read $stream]] "\n"]
+    close $stream
+  }
   set touched 0
   foreach inst [$db_block getInsts] {
     set name [$inst getName]
@@ -43,46 +51,53 @@ proc repair_routed {} {
       }
     }
   }
-  puts "nets routed again: $touched"
-
+  foreach name $access_nets {
+    set net [$db_block findNet $name]
+    if {$net eq "NULL"} {
+      error "$access_file names $name, which is not found"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  puts "nets routed again: $touched, of which named by DRT-1231: [llength $access_nets]"
 
   global_route -end_incremental -congestion_report_file $::report_dir/eco_congestion.rpt
-  route_again
+  route_eco $access_file
   check_route_markers $::report_dir/eco_drc.rpt
   check_placement -verbose
   global_connect
   check_supplies
 }
 
-# Detailed routing of the ECO. On the rebuilt tile it stopped three times,
-# after 14 to 16 minutes, with DRT-1231: no access point on the scan enable
-# pin of a flop that the ECO had not changed, on a net it had not touched, and
-# whose row neighbours it had not changed either (keeping new cells a site
-# clear of their neighbours, or destroying the wires of every net on those
-# neighbours, changed nothing). Such a pin's net has its wires destroyed and
-# the route is run again, at most three times.
-proc route_again {} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} return
-    if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name term]} {
-      error $message
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL" || [[$inst findITerm $term] getNet] eq "NULL"} {
-      error "DRT-1231 names $inst_name/$term, which is not found"
-    }
-    set net [[$inst findITerm $term] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "attempt $attempt stopped with DRT-1231 at $inst_name/$term: the wires of [$net getName] are destroyed and the route runs again"
+# Detailed routing of the ECO. On the rebuilt tile it stopped after 14 to 16
+# minutes with DRT-1231: no access point on the scan enable pin of a flop that
+# the ECO had neither changed nor moved a neighbour of. Such a pin's net is
+# added to the list whose wires are destroyed, and the session ends with
+# status 3, so that make runs the stage again in a fresh session. A second
+# route in the same session started from the stopped route's state and was
+# left with 628 shorts and spacing markers after 64 passes.
+proc route_eco {access_file} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} return
+  if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name term]} {
+    error $message
   }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL" || [[$inst findITerm $term] getNet] eq "NULL"} {
+    error "DRT-1231 names $inst_name/$term, which is not found"
+  }
+  set name [[[$inst findITerm $term] getNet] getName]
+  set stream [open $access_file a]
+  puts $stream $name
+  close $stream
+  puts "DRT-1231 at $inst_name/$term: net $name is added to $access_file"
+  exit 3
 }
 
 # number of corner and side pairs with negative slack, and of pins over
