@@ -235,3 +235,39 @@ again:
   block's own edge pins on M4 and M5 with the obstruction of the same layer.
   That is so in the provisional abstract and in one written from run 16's
   routed database, in a session of its own, with the flow's options.
+
+Detailed routing of the west column (crops of run 18)
+-----------------------------------------------------
+
+A second detailed route of run 18's database, on six threads with a report
+after each pass, reached 40% of its first pass after about 70 minutes::
+
+    Completing 10% with 26366 violations.   elapsed 00:15:56
+    Completing 20% with 26366 violations.   elapsed 00:16:12
+    Completing 30% with 28318 violations.
+    Completing 40% with 48172 violations.
+
+It was stopped, and two crops of the same database were routed in sessions
+of their own (scratch scripts, not in the repository):
+
+- Tiles c0 and c1 of both rows alone, with the top's grid: the 320 nets
+  between abutted pins got no guides from the global router and no wires or
+  markers from the detailed router, so abutment is not the cause.
+- The west column with tile column 0 (x up to 228.5 um), every other cell,
+  tile and port removed and the grid built again: pin access took 8 minutes,
+  and the first pass reported 0 markers at 20% (10 minutes) and 19,167 at
+  30% (30 minutes). It had not reached 40% after 55 minutes and was stopped.
+
+The west column alone thus gives most of the markers. Its placement was
+uneven: the density map of run 18 in 5.4 um windows showed the strip along
+the west edge nearly empty (2 to 20%) and windows at x 21.6 to 27 and 43.2
+to 54 um at 90 to 100%, packed with the framer's flops, its clock-gate
+buffers (BUFx12) and repair buffers.
+
+The top's columns are now sized at 45% utilization instead of 52%, global
+placement aims at a density of 0.50 instead of 0.60, and every cell keeps a
+site clear on each side in global placement and in every legalization. The
+west column widens from 64.8 to 74.736 um and the east column from 21.6 to
+25.056 um, so the outline becomes 1,082.160 x 186.84 um. On the provisional
+views the placed west column then ranges from 36 to 60% in 5.4 um windows
+away from its edges, and the placed design has +4.3 ps of setup at SS.

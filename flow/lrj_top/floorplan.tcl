@@ -123,8 +123,8 @@ set channel_rows [expr {8 * round(($channel_height / $kit_row_height - 4) / 8.0)
 set channel [expr {$channel_rows * $kit_row_height}]
 set height [expr {2 * $tile_height + $channel}]
 
-# Each column is sized like the tile, from 1.15 times its cell area at 52%,
-# and never narrower than planned. The register strip is sized the same way.
+# Each column is sized from 1.15 times its cell area at the top's
+# utilization, and never narrower than planned. The register strip is sized the same way.
 set areas {}
 dict for {unit cells} $units {
   dict set areas $unit [cell_area $cells]
@@ -244,12 +244,14 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $tile_halo_x -halo_width_y $kit_row_height
 
 # Fix an instance at the first free site of a row from x (dbu) on, stepping
-# by sites in the direction given (1 east, -1 west) past cells already there.
+# by sites in the direction given (1 east, -1 west) past cells already there
+# and their placement padding.
 proc fix_in_row {inst row x direction} {
   set block [ord::get_db_block]
   set box [$row getBBox]
-  set width [[$inst getMaster] getWidth]
   set site [[$row getSite] getWidth]
+  set gap [expr {2 * $site}]
+  set width [expr {[[$inst getMaster] getWidth] + $gap}]
   set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
   set y [$box yMin]
   for {set tries 0} {$tries < 100} {incr tries} {
@@ -257,7 +259,7 @@ proc fix_in_row {inst row x direction} {
     foreach other [$block getInsts] {
       if {$other eq $inst || [$other getPlacementStatus] in {NONE UNPLACED}} continue
       set obox [$other getBBox]
-      if {[$obox xMin] < $x + $width && [$obox xMax] > $x && [$obox yMin] < $y + [$box dy] && [$obox yMax] > $y} {
+      if {[$obox xMin] < $x + $width && [$obox xMax] + $gap > $x && [$obox yMin] < $y + [$box dy] && [$obox yMax] > $y} {
         set clear 0
         break
       }

@@ -16,7 +16,10 @@ set channel_height 8.0
 set tile_halo_x 1.08
 set west_width 30.0
 set east_width 15.0
-set core_utilization 0.52
+# The columns are wire-bound: the framer's FIFO data runs north and south
+# through the west column, whose detailed routing at 52% left 19,167 markers
+# after 30% of its first pass.
+set core_utilization 0.45
 set area_growth 1.15
 set pin_layer_side M4
 set pin_layer_south M5
@@ -28,9 +31,24 @@ set max_routing_layer M7
 set clock_routing_layers M4-M7
 
 # placement
-set place_density 0.60
+set place_density 0.50
 set place_vts {L SL}
 set port_buffer BUFx4_ASAP7_75t_L
+
+# Cells keep a site clear on each side, in global placement and in every
+# legalization, so that pins stay reachable where repair packs buffers. At
+# 0.60 without padding, 10 um windows of the west column reached 90 to 100%.
+if {[info commands global_placement] ne "" && [info commands gpl_global_placement] eq ""} {
+  rename global_placement gpl_global_placement
+  proc global_placement {args} {
+    gpl_global_placement {*}$args -pad_left 1 -pad_right 1
+  }
+  rename detailed_placement dpl_detailed_placement
+  proc detailed_placement {args} {
+    set_placement_padding -global -left 1 -right 1
+    dpl_detailed_placement {*}$args
+  }
+}
 set setup_repair_passes 5
 
 # longest wire between repeaters after the clock tree, in um
