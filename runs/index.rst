@@ -27,6 +27,7 @@ Run    Level     Stage reached     WNS (ps)    TNS (ps)     Hold   Overflow  DRC
 16     lrj_tile  detailed route    +8.5        0            --     0         0      7,593       Tile clock tree and routing
 17     lrj_top   global route      -92.6       -92.6        -25.8  179 (1)   --     not kept    Top clock trunk and routing
 18     lrj_top   global route      +20.5       0            +10.0  262 (1)   --     not kept    Top clock trunk and routing
+19     lrj_tile  ECO, sign-off     +9.9        0            +14.1  --        0      7,565       Tile clock tree and routing
 =====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ======================================
 
 Runs 1 to 4 used the RTL of commits 0c496d4 to ddbe682 (K = 12), and runs 5
@@ -45,7 +46,8 @@ tile from the committed files on a new machine; its figures are those of
 the routed database at the start of its ECO stage, whose hold misses that
 stage repairs. Runs 17 and 18 were timed with provisional tile views written
 from run 16's clock-tree database, and their overflow is again that of the
-clock's climb alone.
+clock's climb alone. Run 19 is the rebuilt tile's final database after its
+ECO stage, judged by the sign-off command.
 
 ``runs/signoff.csv`` holds the figures of each level's last whole sign-off
 run. It is written by the sign-off command (``signoff run

@@ -9,43 +9,39 @@ the jets into one output stream.
 
 ![The routed tile](runs/lrj_tile_routed.png)
 
-The routed tile drawn from its GDS by `flow/picture.py` (run 14 of the table
+The routed tile drawn from its GDS by `flow/picture.py` (run 19 of the table
 of runs): M2 grey, M3 green, M4 yellow, M5 blue and M6 red, each over the
 layer below. The long M6 runs along the south edge carry the pass-through
 band, and the M5 and M6 straps of the power grid cross the whole block.
 
-The design is not signed off. The tile's whole sign-off run gave SIGNOFF
-PASS with 28 checks passed on run 14's database (run record Tile clock tree
-and routing). That database was lost with its machine, and the tile was
-rebuilt from the committed files (run 16): it is routed with no markers, and
-its ECO stage, whose detailed routing stopped three times on a pin without an
-access point, now routes again after that error; its sign-off run is to be
-repeated on the rebuilt database. The top has its clock trunk and global
-routing, so far on provisional tile views: its global route meets setup
-(+20.5 ps) and hold (+10.0 ps) after the core reset's run was laid along the
-channel and the clock trunk routed on M6 (run 18, run record Top clock trunk
-and routing). Its detailed routing, GDS and whole sign-off run are still
-open. The RTL is frozen at commit 74d77ad, with the tile's outline at
-163.728 x 89.640 um and the top's at 1,068.768 x 186.84 um (specification,
-section RTL freeze).
+The design is not signed off. The tile is: its whole sign-off run gave
+SIGNOFF PASS with 28 checks passed on the database rebuilt from the committed
+files (run 19, run record Tile clock tree and routing), as it had on run 14's
+database before the machine was replaced. The top has its clock trunk and
+global routing. Its detailed routing, GDS and whole sign-off run are still
+open: a detailed route of its west column at 52% utilization left 19,167
+markers after 30% of its first pass, so the top's columns are now sized at
+45% (run record Top clock trunk and routing). The RTL is frozen at commit
+74d77ad, with the tile's outline at 163.728 x 89.640 um and the top's at
+1,082.160 x 186.84 um (specification, section RTL freeze).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock frequency, tile | 900 MHz at SS with 5% OCV | setup +14.8 ps at SS, hold +13.9 ps at FF, both modes | run 14, tile sign-off | met |
-| Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 14 | met |
+| Clock frequency, tile | 900 MHz at SS with 5% OCV | setup +9.9 ps at SS, hold +14.1 ps at FF, both modes | run 19, tile sign-off | met |
+| Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 19 | met |
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs | met |
 | Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench | met |
-| Cells per tile | about 26,000 (estimate) | 47,264 synthesized, 55,355 placed at K = 12 | run 14, tile sign-off | open, K = 12 is the lowest allowed |
+| Cells per tile | about 26,000 (estimate) | 47,264 synthesized, 55,301 placed at K = 12 | run 19, tile sign-off | open, K = 12 is the lowest allowed |
 | Top's own cells | about 14,000 (estimate) | 29,233 synthesized, 42,370 at global route | runs 1 and 18 | open, FIFOs sized for the worst-case event |
-| Cells placed in all | about 326,000 (estimate) | about 707,000 (12 x 55,355 + 42,370) | runs 14 and 18 | open |
-| Tile utilization | 52% | 52.3% | run 14, tile sign-off and own check | met |
-| SLVT share | at most 35% | 5.5% of the tile's cells, 7.6% of the top's own | runs 14 and 18 | met so far, the check needs the final top |
-| Tile clock insertion and skew | 350 ps, 80 ps | 221 ps, 60 ps at SS | run 14, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
+| Cells placed in all | about 326,000 (estimate) | about 706,000 (12 x 55,301 + 42,370) | runs 19 and 18 | open |
+| Tile utilization | 52% | 52.2% | run 19, own check | met |
+| SLVT share | at most 35% | 5.5% of the tile's cells, 7.6% of the top's own | runs 19 and 18 | met so far, the check needs the final top |
+| Tile clock insertion and skew | 350 ps, 80 ps | 220.8 ps, 59.9 ps at SS | run 19, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
 | Clock insertion and skew through the top | 595 ps, 100 ps | 533.2 ps and 89.4 ps at SS with 5% derates, on placement estimates and provisional tile views | run 18, Top clock trunk and routing | not yet measured on a routed top |
-| Static IR drop | 1% tile, 2% top | 0.27% at the tile | run 14, tile sign-off (`ir_drop_pct`) | met at the tile, top open |
-| One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist | run 14, pass-through check | met at the tile |
+| Static IR drop | 1% tile, 2% top | 0.30% at the tile | run 19, tile sign-off (`ir_drop_pct`) | met at the tile, top open |
+| One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist | run 19, pass-through check | met at the tile |
 | Tile Liberty against flat timing | within 10 ps | not run | | open, needs the routed top |
 
 Open items of the sign-off command, and the misses of the project's own
