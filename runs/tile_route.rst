@@ -235,14 +235,14 @@ rebuilt by make from the committed files (the flow of commit 023137b, whose
 global-route and clock files had changed since run 14's database was built).
 Eight threads, with other runs beside it:
 
-=================  ==========  ====================================
-Stage              Finished    Figures
-=================  ==========  ====================================
-synthesis to place  10:16      (about 11 minutes from the start)
-clock tree         10:22
-global route       10:35       setup +4.3 ps SS, +69.9 ps FF
-detailed route     12:40       0 markers after 7 passes (8,403 after the first)
-=================  ==========  ====================================
+==================  ==========  ===============================================
+Stage               Finished    Figures
+==================  ==========  ===============================================
+synthesis to place  10:16       (about 11 minutes from the start)
+clock tree          10:22
+global route        10:35       setup +4.3 ps SS, +69.9 ps FF
+detailed route      12:40       0 markers after 7 passes (8,403 after the first)
+==================  ==========  ===============================================
 
 At the start of the ECO stage the routed database had +8.5 ps of setup at SS
 and +72.9 ps at FF with the router's extraction, 11 slew misses and hold

@@ -271,3 +271,33 @@ west column widens from 64.8 to 74.736 um and the east column from 21.6 to
 25.056 um, so the outline becomes 1,082.160 x 186.84 um. On the provisional
 views the placed west column then ranges from 36 to 60% in 5.4 um windows
 away from its edges, and the placed design has +4.3 ps of setup at SS.
+
+The top on the routed tile's views (run 20)
+-------------------------------------------
+
+Run 20 is the flow of commit 5fe41f4 from synthesis to global routing, on
+the views written from run 19's final tile, six threads. The routed tile's
+Liberty gives a clock insertion 45 ps lower than the provisional views
+written from its clock-tree database, so the column targets moved down::
+
+    ss: tile pins 268.4 ps, tile insertion 126.8 to 176.9 ps, target 420.3 ps
+    ff: tile pins 165.0 ps, tile insertion 79.3 to 110.8 ps, target 260.1 ps
+    west column: 0 delay buffers, mean max arrival 519.7 ps
+    east column: 0 delay buffers, mean min arrival 281.9 ps
+
+The west column is thus 99 ps behind the tiles' window at SS, and the east
+column 22 ps behind it at FF. Since the alignment only adds delay, neither
+column could be moved. Timing at global route is still positive:
+
+==============================  ====================  ==================================
+Figure, global route            Run 18 (provisional)  Run 20
+==============================  ====================  ==================================
+Setup WNS, SS                   +20.5 ps              +85.1 ps (``u_output.east_rst_q``)
+Setup WNS, FF                   +256.4 ps             +351.5 ps
+Hold WNS, FF, after repair      +10.0 ps              +10.1 ps (193 buffers)
+Overflow, gcells (clock climb)  186                   192
+Cells of the top's own          42,370                43,119
+==============================  ====================  ==================================
+
+Global routing took 17.5 minutes, and its only overflow is again the
+clock's climb. Detailed routing started at 21:04 on seven threads.
