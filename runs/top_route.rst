@@ -301,3 +301,59 @@ Cells of the top's own          42,370                43,119
 
 Global routing took 17.5 minutes, and its only overflow is again the
 clock's climb. Detailed routing started at 21:04 on seven threads.
+
+Run 20's clock tree report at SS, with the 5% derates on placement
+estimates::
+
+    tile clk pins                   264.8    267.6    269.0
+    tile flops, from the model      391.6             445.9
+    west column flops (11141)       501.8    520.9    537.4
+    east column flops (3822)        473.6    480.7    507.3
+    top's flops outside the tiles' window: 0.0 early, 91.5 late
+    insertion to any flop 537.4, skew over every clk flop 145.8
+
+The skew is over the limit of 100 ps. The columns' branches cannot be made
+earlier, since the west column's tree under the framer's clock gates is
+deeper than a tile pin's branch, so the clock tree stage now delays every
+tile pin alike: one delay buffer at a time in front of each tile column's
+buffer, until the middle of the tiles' window at SS reaches the west
+column's mean arrival. Run 21, that change on run 20's placed database::
+
+    tile pins: 4 delay buffers each, west column mean max arrival 519.7 ps
+    ss: tile pins 358.7 ps, target 510.6 ps
+    ff: tile pins 216.1 ps, target 311.1 ps
+    west column: 0 delay buffers, mean max arrival 517.5 ps
+    east column: 2 delay buffers, mean min arrival 305.8 ps
+
+    tile clk pins                   356.0    358.9    360.7
+    tile flops, from the model      482.8             537.6
+    west column flops (11141)       499.6    518.8    535.3
+    east column flops (3822)        517.6    524.7    551.7
+    top's flops outside the tiles' window: 0.0 early, 14.1 late
+    insertion to any flop 551.7, skew over every clk flop 68.9
+
+The top's share to the tile pins is now 359 ps at SS against the plan's
+245 ps, within the limit of 595 ps for the whole insertion. Setup at the
+clock tree stage is +20.4 ps at SS. Its global route was running at this
+record.
+
+Run 20's detailed route, on seven threads, reported 16,244 markers at 10%
+of its first pass after 12 minutes, and had not reached 30% after 40
+minutes. Pin access now took 13 seconds, against 13 minutes on run 18,
+which the padding explains. Two more crops of run 20 were routed:
+
+- Tile column 0 with only the top's cells on its west pins (321 cells):
+  0 markers after four passes, so the abstract's obstructions over the edge
+  pins do not stop the router.
+- The channel between the tiles of column 1: 109 cells and 8 nets, which
+  is not where the markers come from.
+
+The west column is wire-bound well beyond the tile. Global routing of run
+18's crop gave 652,000 um of wire, nearly all in the west column's
+12,100 um2, about 53 um per um2, against 19.5 um per um2 in the tile
+(286,000 um over 14,677 um2), which routes clean in seven passes. The
+framer's two 64-word FIFOs of 80-bit words are built of flops with a
+64-way read multiplexer for every bit, whose wires cross the whole column.
+Widening the column to 45% lowered the cell density but not the wire count.
+The next floorplan gives the west column the area that its wiring needs,
+about twice the present width, and is still to be run.

@@ -41,6 +41,38 @@ dict for {side column} $columns {
     $side $count $arrival $gated]
 }
 
+# the tiles' insertion from their models
+set middle_insertion {}
+foreach {corner kind} {ss max ff min} {
+  set insertion [tile_insertion [dict get $block_libs $corner]]
+  dict set middle_insertion $kind [expr {([dict get $insertion min] + [dict get $insertion max]) / 2}]
+  puts $report [format "%s: tile insertion %.1f to %.1f ps" $corner [dict get $insertion min] [dict get $insertion max]]
+}
+
+# The west column's tree, 11,141 flops behind the framer's clock gates, is
+# deeper than the trunk's branch to a tile pin, and with the routed tile's
+# views its flops arrived 99 ps after the middle of the tiles' window at SS
+# (145.8 ps of skew through the top). Every tile pin is then delayed alike,
+# one delay buffer in front of each tile column's buffer at a time, until the
+# window's middle reaches the west column's mean arrival at SS.
+set west_arrival [column_arrival west $middle any max]
+set tile_delays 0
+while {$west_arrival - [tile_pin_arrival max] - [dict get $middle_insertion max] > 11.0} {
+  foreach tile_column {0 1 2 3 4 5} {
+    set driver [[ord::get_db_block] findInst clock_tile_$tile_column]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins clock_tile_$tile_column/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_tile_delay_${tile_column}_$tile_delays -net_name clock_tile_delay_${tile_column}_out_$tile_delays
+  }
+  estimate_parasitics -placement
+  incr tile_delays
+  if {$tile_delays > 12} {
+    error "twelve delay buffers in front of each tile column do not reach the west column's arrival"
+  }
+}
+puts $report [format "tile pins: %d delay buffers each, west column mean max arrival %.1f ps" $tile_delays $west_arrival]
+
 # The top's own flops must fall inside the window of the tiles' flops, which
 # arrive the tile's insertion after its clk pin. Delay buffers go in front of
 # each column's tree until its mean arrival reaches the middle of that window.
@@ -53,11 +85,9 @@ dict for {side column} $columns {
 # then leads the window, which its paths from the tiles can spare.
 set window {}
 foreach {corner kind} {ss max ff min} {
-  set insertion [tile_insertion [dict get $block_libs $corner]]
   set pins [tile_pin_arrival $kind]
-  dict set window $kind [expr {$pins + ([dict get $insertion min] + [dict get $insertion max]) / 2}]
-  puts $report [format "%s: tile pins %.1f ps, tile insertion %.1f to %.1f ps, target %.1f ps" \
-    $corner $pins [dict get $insertion min] [dict get $insertion max] [dict get $window $kind]]
+  dict set window $kind [expr {$pins + [dict get $middle_insertion $kind]}]
+  puts $report [format "%s: tile pins %.1f ps, target %.1f ps" $corner $pins [dict get $window $kind]]
 }
 dict for {side column} $columns {
   set kind [expr {$side eq "east" ? "min" : "max"}]

@@ -19,9 +19,10 @@ SIGNOFF PASS with 28 checks passed on the database rebuilt from the committed
 files (run 19, run record Tile clock tree and routing), as it had on run 14's
 database before the machine was replaced. The top has its clock trunk and
 global routing. Its detailed routing, GDS and whole sign-off run are still
-open: a detailed route of its west column at 52% utilization left 19,167
-markers after 30% of its first pass, so the top's columns are now sized at
-45% (run record Top clock trunk and routing). The RTL is frozen at commit
+open: its west column, which holds the framer's FIFOs, carries about 2.7
+times the tile's wire per area, and its detailed routing at 52% and then at
+45% utilization left over 16,000 markers early in the first pass (run record
+Top clock trunk and routing). The RTL is frozen at commit
 74d77ad, with the tile's outline at 163.728 x 89.640 um and the top's at
 1,082.160 x 186.84 um (specification, section RTL freeze).
 
@@ -34,12 +35,12 @@ markers after 30% of its first pass, so the top's columns are now sized at
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs | met |
 | Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench | met |
 | Cells per tile | about 26,000 (estimate) | 47,264 synthesized, 55,301 placed at K = 12 | run 19, tile sign-off | open, K = 12 is the lowest allowed |
-| Top's own cells | about 14,000 (estimate) | 29,233 synthesized, 42,370 at global route | runs 1 and 18 | open, FIFOs sized for the worst-case event |
-| Cells placed in all | about 326,000 (estimate) | about 706,000 (12 x 55,301 + 42,370) | runs 19 and 18 | open |
+| Top's own cells | about 14,000 (estimate) | 29,233 synthesized, 43,119 at global route | runs 1 and 20 | open, FIFOs sized for the worst-case event |
+| Cells placed in all | about 326,000 (estimate) | about 707,000 (12 x 55,301 + 43,119) | runs 19 and 20 | open |
 | Tile utilization | 52% | 52.2% | run 19, own check | met |
 | SLVT share | at most 35% | 5.5% of the tile's cells, 7.6% of the top's own | runs 19 and 18 | met so far, the check needs the final top |
 | Tile clock insertion and skew | 350 ps, 80 ps | 220.8 ps, 59.9 ps at SS | run 19, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
-| Clock insertion and skew through the top | 595 ps, 100 ps | 533.2 ps and 89.4 ps at SS with 5% derates, on placement estimates and provisional tile views | run 18, Top clock trunk and routing | not yet measured on a routed top |
+| Clock insertion and skew through the top | 595 ps, 100 ps | 551.7 ps and 68.9 ps at SS with 5% derates, on placement estimates | run 21, Top clock trunk and routing | not yet measured on a routed top |
 | Static IR drop | 1% tile, 2% top | 0.30% at the tile | run 19, tile sign-off (`ir_drop_pct`) | met at the tile, top open |
 | One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist | run 19, pass-through check | met at the tile |
 | Tile Liberty against flat timing | within 10 ps | not run | | open, needs the routed top |
@@ -71,16 +72,17 @@ Known weaknesses:
   layers, so the top's global route accepts that one net's overflow and
   replaces its guide by a straight M7 run (run record Top clock trunk and
   routing).
-- The top's column branches are long channel wires, which scale less
-  between corners than buffers. The west column is aligned with the tiles'
-  window at SS and the east column, which captures the tiles' jet outputs, at
-  FF; at SS the east column then leads the window. The top's share of the
-  insertion, about 275 ps to the tile pins at SS, stays above the plan's
-  245 ps.
-- The tile's abstract, written with whole-layer obstructions, covers its own
-  edge pins on M4 and M5 (run record Top clock trunk and routing); whether
-  that, or the west column's dense spots, makes the top's detailed routing
-  slow is not known yet.
+- The top's column trees are deeper than a tile pin's branch, so every tile
+  pin is delayed alike until the tiles' window meets the west column. The
+  top's share of the insertion, 359 ps to the tile pins at SS, is above the
+  plan's 245 ps; the insertion through the top is 551.7 ps and the skew
+  68.9 ps at the clock tree stage (run 21), within 595 ps and 100 ps.
+- The framer's FIFOs make the west column wire-bound: about 53 um of wire
+  per um2, against 19.5 in the tile. At 52% and at 45% utilization its
+  detailed routing left over 16,000 markers early in the first pass, and the
+  top is not detail-routed yet (run record Top clock trunk and routing).
+  The tile's abstract, which obstructs its own edge pins on M4 and M5, was
+  shown not to be the cause.
 
 ## Using the repository
 
