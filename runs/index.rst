@@ -29,7 +29,7 @@ Run    Level     Stage reached     WNS (ps)    TNS (ps)     Hold   Overflow  DRC
 18     lrj_top   global route      +20.5       0            +10.0  262 (1)   --     not kept    Top clock trunk and routing
 19     lrj_tile  ECO, sign-off     +9.9        0            +14.1  --        0      7,565       Tile clock tree and routing
 20     lrj_top   global route      +85.1       0            +10.1  310 (1)   --     not kept    Top clock trunk and routing
-21     lrj_top   clock tree        +20.4       0            --     --        --     not kept    Top clock trunk and routing
+21     lrj_top   global route      +116.6      0            +10.1  361 (1)   --     not kept    Top clock trunk and routing
 =====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ======================================
 
 Runs 1 to 4 used the RTL of commits 0c496d4 to ddbe682 (K = 12), and runs 5

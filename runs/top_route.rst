@@ -334,8 +334,9 @@ column's mean arrival. Run 21, that change on run 20's placed database::
 
 The top's share to the tile pins is now 359 ps at SS against the plan's
 245 ps, within the limit of 595 ps for the whole insertion. Setup at the
-clock tree stage is +20.4 ps at SS. Its global route was running at this
-record.
+clock tree stage is +20.4 ps at SS. At global route run 21 has +116.6 ps of
+setup at SS and +344.4 ps at FF, and +10.1 ps of hold at FF after 489 hold
+buffers (193 in run 20); only the clock's climb overflows (192 gcells).
 
 Run 20's detailed route, on seven threads, reported 16,244 markers at 10%
 of its first pass after 12 minutes, and had not reached 30% after 40
