@@ -97,18 +97,19 @@ Top outline
 ===============================================  ==========  ================
 Quantity                                         Plan        Floorplan
 ===============================================  ==========  ================
-West column (framer, sequencer, register block)  30 um       74.736 um
+West column (framer, sequencer, register block)  30 um       140.400 um
 Six tiles                                        6 x 124 um  6 x 163.728 um
 East column (output stage)                       15 um       25.056 um
-Width                                            790 um      1,082.160 um
+Width                                            790 um      1,147.824 um
 Two tile rows                                    2 x 69 um   2 x 89.640 um
 Channel                                          8 um        7.56 um
 Height                                           148 um      186.84 um
 ===============================================  ==========  ================
 
 Both columns are sized from 1.15 times the cell area of the units fenced
-into them at 45% utilization. At the tile's 52% the west column, which the
-framer's FIFO data crosses north and south, did not route. The framer's two 64-word FIFOs hold about 10,700 flops, so the west
+into them, the east column at 45% utilization and the west column at 24%.
+The framer's flop FIFOs make the west column wire-bound: at 45% it carried
+about 2.7 times the tile's wire per area and did not route. The framer's two 64-word FIFOs hold about 10,700 flops, so the west
 column is more than twice the planned width. The channel is 28 rows, the
 nearest height that keeps the mirrored row's pins on the M4 tracks.
 
@@ -256,8 +257,8 @@ Top    M9        vertical straps that carry the bump sources
 
 The top is fed at a bump pattern with each rail's bumps 50 um apart, which
 sign-off takes as power sources on M9 rather than at every strap. Each source
-must land on an M9 strap of its own rail. Over the 1,082.160 x 186.84 um
-outline the pattern gives four rows of 21 VDD bumps and four rows of 21 VSS
+must land on an M9 strap of its own rail. Over the 1,147.824 x 186.84 um
+outline the pattern gives four rows of 22 VDD bumps and four rows of 22 VSS
 bumps, the VSS columns offset by 25 um. ``flow/lrj_top/bumps.tcl`` writes
 them from the top's grid into ``signoff/lrj_top.power.toml``, which the top's
 sign-off configuration includes.

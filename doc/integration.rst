@@ -143,7 +143,7 @@ Open items
 - The first synthesis fixed K at 12. The RTL freeze fixed the tile outline
   at 163.728 x 89.640 um and the top's at 1,068.768 x 186.84 um, which
   replace the plan's 124 x 69 um and 790 x 148 um. The top's columns were
-  widened after the freeze, to an outline of 1,082.160 x 186.84 um.
+  widened after the freeze, to an outline of 1,147.824 x 186.84 um.
 - Clock insertion and skew, utilization, IR drop and the match of the tile
   Liberty against flat timing are not yet measured.
 - The file names of the final netlists and SPEF are set when the Makefile's

@@ -523,11 +523,12 @@ The freeze fixes the outlines, which follow from the tile's utilization of
 Block   Width           Height           Note
 ======  ==============  ===============  =========================================
 Tile    163.728 um      89.640 um        core equals die, 330 rows, aspect 1.83
-Top     1,082.160 um    186.84 um        two rows of six tiles, 7.56 um channel
+Top     1,147.824 um    186.84 um        two rows of six tiles, 7.56 um channel
 ======  ==============  ===============  =========================================
 
-The top's width is the west column (74.736 um), six tiles and the east
+The top's width is the west column (140.400 um), six tiles and the east
 column (25.056 um). Its height is two tile rows and the channel. The
 columns were first sized at the tile's 52%, which gave a width of
-1,068.768 um, and were widened to 45% after the freeze because the west
-column did not route at 52%. The RTL did not change.
+1,068.768 um. After the freeze they were widened because the west column
+did not route, the east column to 45% and the west column to 24%. The RTL
+did not change.

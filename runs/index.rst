@@ -30,6 +30,7 @@ Run    Level     Stage reached     WNS (ps)    TNS (ps)     Hold   Overflow  DRC
 19     lrj_tile  ECO, sign-off     +9.9        0            +14.1  --        0      7,565       Tile clock tree and routing
 20     lrj_top   global route      +85.1       0            +10.1  310 (1)   --     not kept    Top clock trunk and routing
 21     lrj_top   global route      +116.6      0            +10.1  361 (1)   --     not kept    Top clock trunk and routing
+22     lrj_top   global route      +52.0       0            +10.0  196 (1)   --     not kept    Top clock trunk and routing
 =====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ======================================
 
 Runs 1 to 4 used the RTL of commits 0c496d4 to ddbe682 (K = 12), and runs 5
@@ -43,7 +44,8 @@ sign-off command at 200 ps. Run 12's DRC count leaves out the markers of the
 rules that stock blocks break too. Run 14 is the tile's final database after
 the ECO stage, judged by the sign-off command. Run 20 is the top with its
 columns at 45% on run 19's views; its overflow is again the clock's climb.
-Run 21 is run 20's placement with the tile pins delayed in the clock tree. Run 15's overflow is that of one
+Run 21 is run 20's placement with the tile pins delayed in the clock tree.
+Run 22 has the west column at 24% utilization. Run 15's overflow is that of one
 net, the clock's climb over a tile, whose guide the stage replaces; it was
 timed with the routed tile's views before its ECO stage. Run 16 rebuilt the
 tile from the committed files on a new machine; its figures are those of

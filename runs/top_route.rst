@@ -358,3 +358,38 @@ framer's two 64-word FIFOs of 80-bit words are built of flops with a
 Widening the column to 45% lowered the cell density but not the wire count.
 The next floorplan gives the west column the area that its wiring needs,
 about twice the present width, and is still to be run.
+
+West column at 24% (run 22)
+---------------------------
+
+Run 22 gives the west column its own utilization of 24% (140.4 um wide; the
+east column stays at 45%), places at a density of 0.30, and is otherwise
+run 21's flow, from the floorplan on, with fourteen threads for global and
+detailed routing. Two fixes were needed on the way:
+
+- Repair after placement stopped with RSZ-3006 on the core reset register's
+  net, whose loads now spread over the wider column: it could not buffer in
+  front of the fixed east inverter. The register's other loads now hang off
+  a buffer fixed beside it, so that the register's own net stays short.
+- The clock's guide replacement required the trunk's root in the clock
+  pin's column of gcells, which the wider column moved it out of. The guide
+  now spans the gcells from the pin's column to the root's.
+
+In 5.4 um windows the placed west column ranges from 21 to 26% on average
+and at most 39%. The tile pins take five delay buffers each (380.4 ps at
+SS). Global routing reported a demand of 1,543,471 against 1,363,439 in run
+20, spread over the wider column, and overflows only on the clock's climb.
+
+=================================  ================  ================
+Figure                             Run 20            Run 22
+=================================  ================  ================
+Setup WNS at global route, SS      +85.1 ps          +52.0 ps
+Hold WNS at global route, FF       +10.1 ps          +10.0 ps (272 buffers)
+Markers at 10% of the first pass   16,244 (12 min)   7,444 (5 min)
+Threads of the detailed route      7                 14
+=================================  ================  ================
+
+The markers early in the first pass fell by more than half for about the
+same processor time, but the route has not been run to its end, so whether
+the top converges at this floorplan is still open. The route was stopped at
+the end of the session.

@@ -129,14 +129,14 @@ set areas {}
 dict for {unit cells} $units {
   dict set areas $unit [cell_area $cells]
 }
-proc column_width {area planned} {
-  set needed [expr {$::area_growth * $area / $::core_utilization / $::height}]
+proc column_width {area planned utilization} {
+  set needed [expr {$::area_growth * $area / $utilization / $::height}]
   return [expr {0.432 * ceil(max($planned, $needed) / 0.432)}]
 }
-set west [column_width [expr {[dict get $areas west] + [dict get $areas registers]}] $west_width]
-set east [column_width [dict get $areas east] $east_width]
+set west [column_width [expr {[dict get $areas west] + [dict get $areas registers]}] $west_width $west_utilization]
+set east [column_width [dict get $areas east] $east_width $core_utilization]
 set width [expr {$west + 6 * $tile_width + $east}]
-set register_rows [expr {int(ceil($area_growth * [dict get $areas registers] / $core_utilization / $west / $kit_row_height))}]
+set register_rows [expr {int(ceil($area_growth * [dict get $areas registers] / $west_utilization / $west / $kit_row_height))}]
 
 # The rows start one row in from the south and north edges, so that the
 # outer rails and their vias stay inside the die. The tiles reach the edges.
@@ -329,6 +329,22 @@ $east_pin connect $east_net
 [$inverter findITerm Y] connect $east_net
 set x [lindex [$core_reset getLocation] 0]
 fix_in_row $inverter [channel_row $x] $x -1
+
+# The register's other loads spread over the whole west column, and repair
+# stopped on that net because it could not buffer in front of the fixed
+# inverter (RSZ-3006). They move behind a buffer fixed beside the register,
+# so that the register's own net stays short.
+set west_buffer [odb::dbInst_create $db_block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] core_rst_west_buf]
+set west_net [odb::dbNet_create $db_block core_rst_west]
+foreach iterm [$inverted getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $inverter} {
+    $iterm disconnect
+    $iterm connect $west_net
+  }
+}
+[$west_buffer findITerm A] connect $inverted
+[$west_buffer findITerm Y] connect $west_net
+fix_in_row $west_buffer [channel_row $x] $x -1
 # Repair resizes fixed cells too, and a larger inverter would overlap the
 # register beside it, so this one keeps its size. The grid's global
 # connection cannot reach a cell that may not be touched, so its supply pins
@@ -341,5 +357,7 @@ foreach {name type} {VDD POWER VSS GROUND} {
     $net setSigType $type
   }
   [$inverter findITerm $name] connect $net
+  [$west_buffer findITerm $name] connect $net
 }
 $inverter setDoNotTouch 1
+$west_buffer setDoNotTouch 1

@@ -40,13 +40,14 @@ proc after_global_route {} {
   set guides $::build_dir/groute.guide
   write_guides $guides
 
-  # gcells of the pin's column, from the die edge to the root's row
+  # gcells from the pin's column to the root's, from the die edge to the
+  # root's row
   set size [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
-  set x0 [expr {([$pin_box xMin] / $size) * $size}]
+  set x0 [expr {(min([$pin_box xMin], [$root_box xMin]) / $size) * $size}]
+  set x1 [expr {(max([$pin_box xMax], [$root_box xMax]) / $size + 1) * $size}]
   set y1 [expr {([$root_box yMin] / $size + 1) * $size}]
-  set x1 [expr {$x0 + $size}]
-  if {[$root_box xMin] < $x0 || [$root_box xMax] > $x1} {
-    error "the trunk's root is not in the clock pin's column of gcells"
+  if {$x1 - $x0 > 3 * $size} {
+    error "the trunk's root is more than two gcells from the clock pin's column"
   }
   set clock_guide [list "$x0 0 $x1 $y1 M7"]
   foreach layer {M6 M5 M4 M3 M2 M1} {

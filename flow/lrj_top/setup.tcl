@@ -18,8 +18,11 @@ set west_width 30.0
 set east_width 15.0
 # The columns are wire-bound: the framer's FIFO data runs north and south
 # through the west column, whose detailed routing at 52% left 19,167 markers
-# after 30% of its first pass.
+# after 30% of its first pass. At 45% it still carried about 53 um of wire
+# per um2, 2.7 times the tile, and left 16,244 markers at 10% of the pass, so
+# the west column gets about twice that area.
 set core_utilization 0.45
+set west_utilization 0.24
 set area_growth 1.15
 set pin_layer_side M4
 set pin_layer_south M5
@@ -31,7 +34,7 @@ set max_routing_layer M7
 set clock_routing_layers M4-M7
 
 # placement
-set place_density 0.50
+set place_density 0.30
 set place_vts {L SL}
 set port_buffer BUFx4_ASAP7_75t_L
 

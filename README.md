@@ -20,11 +20,11 @@ files (run 19, run record Tile clock tree and routing), as it had on run 14's
 database before the machine was replaced. The top has its clock trunk and
 global routing. Its detailed routing, GDS and whole sign-off run are still
 open: its west column, which holds the framer's FIFOs, carries about 2.7
-times the tile's wire per area, and its detailed routing at 52% and then at
-45% utilization left over 16,000 markers early in the first pass (run record
-Top clock trunk and routing). The RTL is frozen at commit
+times the tile's wire per area at 45% utilization, and is now sized at 24%,
+where the first pass of detailed routing had less than half the markers
+(run 22, run record Top clock trunk and routing). The RTL is frozen at commit
 74d77ad, with the tile's outline at 163.728 x 89.640 um and the top's at
-1,082.160 x 186.84 um (specification, section RTL freeze).
+1,147.824 x 186.84 um (specification, section RTL freeze).
 
 ## Targets and results
 
@@ -78,9 +78,10 @@ Known weaknesses:
   plan's 245 ps; the insertion through the top is 551.7 ps and the skew
   68.9 ps at the clock tree stage (run 21), within 595 ps and 100 ps.
 - The framer's FIFOs make the west column wire-bound: about 53 um of wire
-  per um2, against 19.5 in the tile. At 52% and at 45% utilization its
-  detailed routing left over 16,000 markers early in the first pass, and the
-  top is not detail-routed yet (run record Top clock trunk and routing).
+  per um2 at 45% utilization, against 19.5 in the tile. At 52% and 45% its
+  detailed routing left over 16,000 markers early in the first pass, and at
+  24% (run 22) 7,444; the top is not detail-routed yet (run record Top clock
+  trunk and routing).
   The tile's abstract, which obstructs its own edge pins on M4 and M5, was
   shown not to be the cause.
 
