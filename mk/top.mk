@@ -47,8 +47,11 @@ build/lrj_top/stamps/final: build/lrj_top/eco.odb flow/final.tcl flow/lrj_top/se
 build/lrj_top/final/final.odb build/lrj_top/final/final.def build/lrj_top/final/final.v &: build/lrj_top/stamps/final
 	BLOCK=lrj_top $(OPENROAD) flow/final.tcl > build/lrj_top/logs/final.log 2>&1
 
-build/lrj_top/final/final.gds: build/lrj_top/final/final.def build/lrj_tile/views/lrj_tile.lef build/lrj_tile/final/final.gds flow/stream.py
-	$(KLAYOUT_PYTHON) flow/stream.py $< $@ build/lrj_tile/views/lrj_tile.lef build/lrj_tile/final/final.gds > build/lrj_top/logs/stream.log 2>&1
+# the tile's copies of the standard cells are then shared with the top's
+build/lrj_top/final/final.gds: build/lrj_top/final/final.def build/lrj_tile/views/lrj_tile.lef build/lrj_tile/final/final.gds flow/stream.py flow/lrj_top/share_cells.py
+	$(KLAYOUT_PYTHON) flow/stream.py $< build/lrj_top/final/streamed.gds build/lrj_tile/views/lrj_tile.lef build/lrj_tile/final/final.gds > build/lrj_top/logs/stream.log 2>&1
+	$(KLAYOUT_PYTHON) flow/lrj_top/share_cells.py build/lrj_top/final/streamed.gds $@ >> build/lrj_top/logs/stream.log 2>&1
+	rm build/lrj_top/final/streamed.gds
 
 build/lrj_top/final/lrj_top.png: build/lrj_top/final/final.gds flow/picture.py
 	$(KLAYOUT_PYTHON) flow/picture.py $< $@ 1600 > build/lrj_top/logs/picture.log 2>&1

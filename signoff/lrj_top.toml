@@ -1,5 +1,8 @@
 include = ["signoff/lrj_top.limits.toml", "signoff/lrj_top.power.toml"]
 design = "design.json"
+# The top's layout holds twelve tiles of about 55,000 cells each, read flat by
+# the layout checks, so every tool's time-out is four times the default.
+patience = 4
 
 [files]
 synth = "build/lrj_top/synth/netlist.v"
