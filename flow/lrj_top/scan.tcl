@@ -31,6 +31,63 @@ foreach inst [scan_flops] {
 # gates' groups follow each other from south to north. A hop between two gated
 # branches needs hold buffers. In plain location order the chains left 12,400
 # hold misses after the clock tree, and in this order 216.
+#
+# A framer FIFO word's 80 flops lie one in each bit's slice, spread over about
+# 105 x 79 um. In columns 2 um wide, alternating up and down, their hops
+# averaged 31.5 um, 322,000 um in all, a third of the top's global-route wire.
+# Each branch now takes columns as wide as the mean spacing of its flops
+# (the square root of twice its bounding box's area over its count), and the
+# order is then shortened by exchanging hops (2-opt) in branches of up to
+# 1,000 flops: 128,000 um on the same placement.
+proc branch_column_width {flops} {
+  set xs {}
+  set ys {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend xs [ord::dbu_to_microns $x]
+    lappend ys [ord::dbu_to_microns $y]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {max($::scan_column_width, sqrt(2.0 * $width * $height / [llength $flops]))}]
+}
+
+# Reverses a stretch of the open path wherever that shortens it, until no
+# exchange does.
+proc shorten_path {flops} {
+  set count [llength $flops]
+  set points {}
+  foreach inst $flops {
+    lappend points [$inst getLocation]
+  }
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set a 0} {$a < $count - 2} {incr a} {
+      lassign [lindex $points $a] ax ay
+      lassign [lindex $points [expr {$a + 1}]] bx by
+      for {set c [expr {$a + 2}]} {$c < $count} {incr c} {
+        lassign [lindex $points $c] cx cy
+        set before [expr {abs($ax - $bx) + abs($ay - $by)}]
+        set after [expr {abs($ax - $cx) + abs($ay - $cy)}]
+        if {$c + 1 < $count} {
+          lassign [lindex $points [expr {$c + 1}]] dx dy
+          set before [expr {$before + abs($cx - $dx) + abs($cy - $dy)}]
+          set after [expr {$after + abs($bx - $dx) + abs($by - $dy)}]
+        }
+        if {$after < $before} {
+          set first [expr {$a + 1}]
+          set flops [lreplace $flops $first $c {*}[lreverse [lrange $flops $first $c]]]
+          set points [lreplace $points $first $c {*}[lreverse [lrange $points $first $c]]]
+          lassign [lindex $points $first] bx by
+          set improved 1
+        }
+      }
+    }
+  }
+  return $flops
+}
+
 proc by_clock_branch {flops} {
   set branches {}
   foreach inst $flops {
@@ -46,14 +103,34 @@ proc by_clock_branch {flops} {
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -index 1 $keyed]] {
-    lappend ordered {*}[serpentine [lindex $item 2] $::scan_column_width]
+    set members [serpentine [lindex $item 2] [branch_column_width [lindex $item 2]]]
+    if {[llength $members] <= 1000} {
+      set members [shorten_path $members]
+    }
+    lappend ordered {*}$members
   }
   return $ordered
 }
 
+proc hop_length {flops} {
+  set total 0
+  set previous {}
+  foreach inst $flops {
+    set point [$inst getLocation]
+    if {$previous ne {}} {
+      incr total [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+    }
+    set previous $point
+  }
+  return [ord::dbu_to_microns $total]
+}
+
 if {$scan_by_location} {
-  set west_groups [split_even [by_clock_branch $west] $scan_chains]
-  set east_groups [split_even [by_clock_branch $east] $scan_chains]
+  set west [by_clock_branch $west]
+  set east [by_clock_branch $east]
+  puts [format "scan hops: west column %.0f um, east column %.0f um" [hop_length $west] [hop_length $east]]
+  set west_groups [split_even $west $scan_chains]
+  set east_groups [split_even $east $scan_chains]
   set fabric [serpentine $fabric $scan_column_width]
 } else {
   set west_groups [split_even [lsort -command compare_names $west] $scan_chains]
