@@ -24,8 +24,11 @@ build/lrj_top/groute.odb: build/lrj_top/stamps/groute
 build/lrj_top/stamps/route: build/lrj_top/groute.odb flow/route.tcl $(backend_session) FORCE
 	$(stamp)
 
+# The top's detailed route is most of its run and takes the whole machine; its
+# thread count is pinned, since the router's result follows it.
+TOP_ROUTE_THREADS ?= 14
 build/lrj_top/route.odb build/lrj_top/route.spef &: build/lrj_top/stamps/route
-	BLOCK=lrj_top $(OPENROAD) flow/route.tcl > build/lrj_top/logs/route.log 2>&1
+	THREADS=$(TOP_ROUTE_THREADS) BLOCK=lrj_top $(OPENROAD) flow/route.tcl > build/lrj_top/logs/route.log 2>&1
 
 # last fixes on the routed database; a session that stops on a pin without
 # access point (status 3) is run again fresh, at most four times
