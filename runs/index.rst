@@ -6,32 +6,34 @@ corner (SS, 0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty;
 before the clock tree the clocks are ideal. Area is the standard-cell area of
 the stage's database. A dash means the stage does not give the figure.
 
-=====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ======================================
-Run    Level     Stage reached     WNS (ps)    TNS (ps)     Hold   Overflow  DRC    Area (um2)  Record
-=====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ======================================
-1      lrj_tile  synthesis, K 12   --          --           --     --        --     6,167       First synthesis and the choice of K
-2      lrj_tile  placement         -161        not kept     --     --        --     not kept    Tile placement at the slow corner
-3      lrj_tile  placement         -1.6        -4.5         --     --        --     6,935       Tile placement at the slow corner
-4      lrj_top   global placement  -695        not kept     --     0.245     --     not kept    Top through global placement
-5      lrj_tile  clock tree        -21.6       -545.6       -17.4  --        --     7,407       Tile clock tree and routing
-6      lrj_tile  global route      -26.1       -742.2       +14.3  0         --     7,607       Tile clock tree and routing
-7      lrj_tile  detailed route    --          --           --     --        1,795  --          Tile clock tree and routing
-8      lrj_top   placement         +4.9        0            --     0.099     --     not kept    Top through global placement
-9      lrj_top   clock tree        +13.8       0            -42.8  --        --     not kept    Top through global placement
-10     lrj_tile  global route      -7.7        -35.2        +15.0  0         --     7,603       Tile clock tree and routing
-11     lrj_tile  detailed route    -6.3        -52.7        +10.8  --        0      7,603       Tile clock tree and routing
-12     lrj_tile  final, sign-off   +14.7       0            +10.8  --        0      7,555       Tile clock tree and routing
-13     lrj_top   clock tree        +10.8       0            +10.0  --        --     not kept    Top clock trunk and routing
-14     lrj_tile  ECO, sign-off     +14.8       0            +13.9  --        0      7,576       Tile clock tree and routing
-15     lrj_top   global route      -64.2       -64.2        -71.2  159 (1)   --     not kept    Top clock trunk and routing
-16     lrj_tile  detailed route    +8.5        0            --     0         0      7,593       Tile clock tree and routing
-17     lrj_top   global route      -92.6       -92.6        -25.8  179 (1)   --     not kept    Top clock trunk and routing
-18     lrj_top   global route      +20.5       0            +10.0  262 (1)   --     not kept    Top clock trunk and routing
-19     lrj_tile  ECO, sign-off     +9.9        0            +14.1  --        0      7,565       Tile clock tree and routing
-20     lrj_top   global route      +85.1       0            +10.1  310 (1)   --     not kept    Top clock trunk and routing
-21     lrj_top   global route      +116.6      0            +10.1  361 (1)   --     not kept    Top clock trunk and routing
-22     lrj_top   global route      +52.0       0            +10.0  196 (1)   --     not kept    Top clock trunk and routing
-=====  ========  ================  ==========  ===========  =====  ========  =====  ==========  ======================================
+=====  ========  ================  ==========  ===========  =====  ========  ======  ==========  ======================================
+Run    Level     Stage reached     WNS (ps)    TNS (ps)     Hold   Overflow  DRC     Area (um2)  Record
+=====  ========  ================  ==========  ===========  =====  ========  ======  ==========  ======================================
+1      lrj_tile  synthesis, K 12   --          --           --     --        --      6,167       First synthesis and the choice of K
+2      lrj_tile  placement         -161        not kept     --     --        --      not kept    Tile placement at the slow corner
+3      lrj_tile  placement         -1.6        -4.5         --     --        --      6,935       Tile placement at the slow corner
+4      lrj_top   global placement  -695        not kept     --     0.245     --      not kept    Top through global placement
+5      lrj_tile  clock tree        -21.6       -545.6       -17.4  --        --      7,407       Tile clock tree and routing
+6      lrj_tile  global route      -26.1       -742.2       +14.3  0         --      7,607       Tile clock tree and routing
+7      lrj_tile  detailed route    --          --           --     --        1,795   --          Tile clock tree and routing
+8      lrj_top   placement         +4.9        0            --     0.099     --      not kept    Top through global placement
+9      lrj_top   clock tree        +13.8       0            -42.8  --        --      not kept    Top through global placement
+10     lrj_tile  global route      -7.7        -35.2        +15.0  0         --      7,603       Tile clock tree and routing
+11     lrj_tile  detailed route    -6.3        -52.7        +10.8  --        0       7,603       Tile clock tree and routing
+12     lrj_tile  final, sign-off   +14.7       0            +10.8  --        0       7,555       Tile clock tree and routing
+13     lrj_top   clock tree        +10.8       0            +10.0  --        --      not kept    Top clock trunk and routing
+14     lrj_tile  ECO, sign-off     +14.8       0            +13.9  --        0       7,576       Tile clock tree and routing
+15     lrj_top   global route      -64.2       -64.2        -71.2  159 (1)   --      not kept    Top clock trunk and routing
+16     lrj_tile  detailed route    +8.5        0            --     0         0       7,593       Tile clock tree and routing
+17     lrj_top   global route      -92.6       -92.6        -25.8  179 (1)   --      not kept    Top clock trunk and routing
+18     lrj_top   global route      +20.5       0            +10.0  262 (1)   --      not kept    Top clock trunk and routing
+19     lrj_tile  ECO, sign-off     +9.9        0            +14.1  --        0       7,565       Tile clock tree and routing
+20     lrj_top   global route      +85.1       0            +10.1  310 (1)   --      not kept    Top clock trunk and routing
+21     lrj_top   global route      +116.6      0            +10.1  361 (1)   --      not kept    Top clock trunk and routing
+22     lrj_top   global route      +52.0       0            +10.0  196 (1)   --      not kept    Top clock trunk and routing
+22     lrj_top   detailed route    --          --           --     --        30,580  --          Top clock trunk and routing
+23     lrj_top   global route      +60.1       0            +10.0  224 (1)   --      not kept    Top clock trunk and routing
+=====  ========  ================  ==========  ===========  =====  ========  ======  ==========  ======================================
 
 Runs 1 to 4 used the RTL of commits 0c496d4 to ddbe682 (K = 12), and runs 5
 to 7 that of commit 74d77ad. Run 4 timed the top before any repair, with the
@@ -45,7 +47,7 @@ rules that stock blocks break too. Run 14 is the tile's final database after
 the ECO stage, judged by the sign-off command. Run 20 is the top with its
 columns at 45% on run 19's views; its overflow is again the clock's climb.
 Run 21 is run 20's placement with the tile pins delayed in the clock tree.
-Run 22 has the west column at 24% utilization. Run 15's overflow is that of one
+Run 22 has the west column at 24% utilization; its second row is the markers after the first pass of its detailed route, which was stopped in the second pass. Run 23 is run 22's floorplan with the scan chains ordered for short hops. Run 15's overflow is that of one
 net, the clock's climb over a tile, whose guide the stage replaces; it was
 timed with the routed tile's views before its ECO stage. Run 16 rebuilt the
 tile from the committed files on a new machine; its figures are those of

@@ -393,3 +393,59 @@ The markers early in the first pass fell by more than half for about the
 same processor time, but the route has not been run to its end, so whether
 the top converges at this floorplan is still open. The route was stopped at
 the end of the session.
+
+First pass of run 22's detailed route, and the scan order (run 23)
+------------------------------------------------------------------
+
+Run 22's global-route database was routed in detail on six threads. The
+first pass took 2 h 15 min (12 h 58 min of processor time, against 3 h 18 min
+for the tile's first pass) and ended with 30,580 markers, against 12,723 on
+the tile::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    261      0    775      0    438      0   1068      0
+    EOL                  0    737      0    235      0    184      0    190      0     96      0     26
+    Metal Spacing      203    347      0   3225      0    565      0   1276      0   1232      0    479
+    Recheck             11   2357      0   1834      0    867      0    615      0    334      0     46
+    Short                0    900     71    595     13    244    103    894    101   1351     89    989
+    eolKeepOut           0   4395      0    782      0    966      0   1067      0    501      0    118
+    Total wire length = 887445 um.
+
+The progress lines showed the time spent between 20% and 30% and between
+70% and 100% of the pass, over an hour each. The route was stopped in its
+second pass. The processor time follows the wire: 887,000 um on 43,000 cells,
+about 20 um a cell against 5.2 um in the tile.
+
+Where that wire lies was read from run 22's databases:
+
+- The framer's FIFO flops are placed in bit slices. Each bit's 64 flops lie
+  within about 8 x 15 um, and each word's 80 flops, one in each slice, spread
+  over about 105 x 79 um. The read multiplexers and write data are thus
+  local, and the nets of a word (its gated clock) cross the column.
+- The scan chains follow clock branches, so each word's 80 flops follow each
+  other. Ordered in columns 2 um wide, alternating up and down, the hops
+  between them averaged 31.5 um: 332,060 um of hops in the west column and
+  63,099 um in the east column, as measured from each scan input to its
+  driver, against 869,000 um of global-route guides in all.
+
+The order within a clock branch now takes columns as wide as the mean
+spacing of the branch's flops, and then exchanges hops (2-opt) in branches of
+up to 1,000 flops. The order of the branches is unchanged, so a hop between
+two gated branches stays as rare as before. On the same placement the hops
+fell to 143,772 um in the west column and 28,986 um in the east column.
+
+Run 23 is that change on run 22's floorplan, from global placement on:
+
+=================================  ================  ================
+Figure, global route               Run 22            Run 23
+=================================  ================  ================
+Wire length                        986,642 um        761,448 um
+Demand, all layers                 1,543,471         1,154,734
+Demand on M5                       328,467           48,306
+Setup WNS, SS                      +52.0 ps          +60.1 ps
+Hold WNS, FF, after repair         +10.0 ps (272)    +10.0 ps (220)
+Overflow, gcells (clock climb)     196               224
+Cells of the top's own             45,033            43,969
+=================================  ================  ================
+
+The detailed route of run 23 runs on fourteen threads.
