@@ -308,6 +308,13 @@ the first tile. The latch on the last tile's ``scan_out`` joins that tile to
 the east segment. The fabric chain stays in the west column and never meets a
 core chain.
 
+The top's segments are ordered after global placement, flops behind one
+clock gate together. A framer FIFO word's 80 flops lie one in each bit's
+slice of the FIFO, so within a clock branch the order takes columns as wide
+as the branch's mean flop spacing and is then shortened by exchanging hops.
+The hops between the west column's flops total about 144,000 um (run 23),
+against 332,000 um in columns 2 um wide.
+
 Shift runs at 100 MHz on both clocks with ``scan_en`` high. Every clock gate is
 an ``lrj_clock_gate`` whose test enable is ``scan_en``, so the gates pass the
 clock during shift.

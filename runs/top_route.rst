@@ -449,3 +449,21 @@ Cells of the top's own             45,033            43,969
 =================================  ================  ================
 
 The detailed route of run 23 runs on fourteen threads.
+
+Run 23's detailed route converged over its first three passes on fourteen
+threads:
+
+========  ==========  ===========================
+Pass      Markers     Elapsed
+========  ==========  ===========================
+1         22,842      45 min (9 h 8 min processor)
+2         2,948       72 min
+3         1,606       56 min
+4         751 at 50%  19 min, then stopped
+========  ==========  ===========================
+
+The first pass's wire was 661,863 um (887,445 um in run 22). In the fourth
+pass the kernel's out-of-memory handler stopped the router (30 GB resident)
+when the continuous-integration jobs were started beside it by mistake, so the
+route has no end and no database; the stage is to be run again from run 23's
+global-route database, alone on the machine.

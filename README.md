@@ -18,11 +18,12 @@ The design is not signed off. The tile is: its whole sign-off run gave
 SIGNOFF PASS with 28 checks passed on the database rebuilt from the committed
 files (run 19, run record Tile clock tree and routing), as it had on run 14's
 database before the machine was replaced. The top has its clock trunk and
-global routing. Its detailed routing, GDS and whole sign-off run are still
-open: its west column, which holds the framer's FIFOs, carries about 2.7
-times the tile's wire per area at 45% utilization, and is now sized at 24%,
-where the first pass of detailed routing had less than half the markers
-(run 22, run record Top clock trunk and routing). The RTL is frozen at commit
+global routing, and its detailed routing converges but has not been run to
+its end: with the scan chains ordered for short hops in the west column,
+which holds the framer's FIFOs, its third pass ended with 1,606 markers
+and its fourth was stopped by running out of memory (run 23, run record Top
+clock trunk and routing). Its ECO stage, GDS and
+whole sign-off run are still open. The RTL is frozen at commit
 74d77ad, with the tile's outline at 163.728 x 89.640 um and the top's at
 1,147.824 x 186.84 um (specification, section RTL freeze).
 
@@ -78,12 +79,14 @@ Known weaknesses:
   plan's 245 ps; the insertion through the top is 551.7 ps and the skew
   68.9 ps at the clock tree stage (run 21), within 595 ps and 100 ps.
 - The framer's FIFOs make the west column wire-bound: about 53 um of wire
-  per um2 at 45% utilization, against 19.5 in the tile. At 52% and 45% its
-  detailed routing left over 16,000 markers early in the first pass, and at
-  24% (run 22) 7,444; the top is not detail-routed yet (run record Top clock
-  trunk and routing).
-  The tile's abstract, which obstructs its own edge pins on M4 and M5, was
-  shown not to be the cause.
+  per um2 at 45% utilization, against 19.5 in the tile, a third of it scan
+  hops between flops of one FIFO word, which lie in different bit slices.
+  With the column at 24% and the chains ordered for short hops (run 23) the
+  top's global-route wire fell from 986,642 to 761,448 um, and the first two
+  passes of detailed routing took 2 h 53 min on fourteen threads (22,842,
+  2,948 and 1,606 markers). The top is not detail-routed to its end yet (run
+  record Top clock trunk and routing). The tile's abstract, which obstructs
+  its own edge pins on M4 and M5, was shown not to be the cause.
 
 ## Using the repository
 
@@ -113,6 +116,8 @@ utilization, SLVT share, clock insertion and skew, pass-through cycles, flat
 timing, the tile's Liberty against flat timing, the IR split, the four-state
 reset runs and the scan shift through every chain), and writes one verdict a
 line to `build/signoff/summary.txt`. It takes hours and runs outside CI.
+The top's detailed route runs on 14 threads (`TOP_ROUTE_THREADS`), every
+other stage on `THREADS` (8 unless given).
 
 ## Layout of the repository
 
