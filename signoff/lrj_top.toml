@@ -61,3 +61,57 @@ reason = "the flow swaps every flop for its scan twin, stitches the chains throu
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches between the west column's chain segments and the first tile of each row, transparent while clk is low"
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "every transfer completes with OKAY and no wait state (Imbabura-LRJ interface, section Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[21]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "no register holds bits 31:21 but the block identifier 0x4C524A31, whose bits 21, 23, 24, 25, 28, 29 and 31 are 0 (Imbabura-LRJ interface, section Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["jet_data[54]", "jet_data[55]", "jet_data[56]", "jet_data[57]", "jet_data[58]", "jet_data[59]", "jet_data[60]", "jet_data[61]", "jet_data[62]", "jet_data[63]"]
+reason = "bits 63:54 of an output word are 0 in a jet and in a trailer (Imbabura-LRJ specification, section Output words)"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]"]
+reason = "registers sit at word-aligned byte addresses and haddr[1:0] is ignored (Imbabura-LRJ interface, section Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a transfer is NONSEQ or SEQ, which htrans[1] alone tells from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the widest writable register, R2, holds bits 20:0 (Imbabura-LRJ interface, section Registers)"
+
+# clock-domain crossings of the register block (Imbabura-LRJ interface,
+# section Registers)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_request_q", "u_regs.config_seen_q", "u_regs.status_request_q", "u_regs.status_seen_q"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.fabric_reset_q"]
+reason = "the fabric reset, registered on hclk, reaches the core domain only through its two-flop synchronizer, whose output resets the core copy of the configuration and the status handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_shadow_q"]
+to = ["u_regs.status_q"]
+reason = "status snapshot, held in the core domain from the toggle of its request until the acknowledge returns, and taken on hclk when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_shadow_q"]
+to = ["band", "r2_code", "threshold"]
+reason = "configuration shadow, held in the fabric domain while a copy is in flight, and taken on clk when the synchronized request toggles"
