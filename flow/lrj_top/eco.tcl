@@ -3,6 +3,7 @@ source $flow_dir/common/reports.tcl
 source $flow_dir/common/backend.tcl
 source $flow_dir/common/eco.tcl
 source $flow_dir/$block/clock.tcl
+source $flow_dir/$block/abutment.tcl
 
 set ::clock_tree_built 1
 open_stage route
@@ -17,5 +18,6 @@ report_stage eco_before
 if {[slack_misses]} {
   repair_routed
 }
+abutment_wires
 
 save_stage eco
