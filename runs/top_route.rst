@@ -467,3 +467,141 @@ pass the kernel's out-of-memory handler stopped the router (30 GB resident)
 when the continuous-integration jobs were started beside it by mistake, so the
 route has no end and no database; the stage is to be run again from run 23's
 global-route database, alone on the machine.
+
+Detailed route to its end, ECO and final database (run 24)
+----------------------------------------------------------
+
+Run 24 is run 23's global-route database routed in detail again from the
+start, on fourteen threads with nothing else on the machine but a single-thread
+probe of the sign-off command's DRC in its first hour. The router repeated
+run 23's passes marker for marker and ended with none:
+
+========  ==========  ==================================
+Pass      Markers     Elapsed (processor)
+========  ==========  ==================================
+1         22,842      40 min (8 h 1 min)
+2         2,948       61 min (11 h 43 min)
+3         1,606       55 min (9 h 16 min)
+4         30          31 min (4 h 29 min)
+5         2           15 min (21 min)
+6         2           under 1 s
+7         0           13 min (2 h 47 min)
+========  ==========  ==================================
+
+The last two markers, one metal spacing on M3 and one on M4, stayed through
+two passes and went in the seventh (the router's stubborn-tiles pass). The
+route took 3 h 35 min (36 h 37 min of processor time) with a peak of 31.4 GB,
+661,050 um of wire and 639,488 vias. The antenna check found no violation,
+so the stage made no repair. The router's progress lines name no cause for
+the passes' length; the wire per cell of the west column (run record above)
+remains the reading.
+
+The ECO stage timed the routed database with the router's extraction: setup
++33.9 ps at SS and +330.7 ps at FF, no slew or capacitance miss and no hold
+miss, so it repaired nothing. The final stage added fill and wrote the
+hand-off files; its report gives hold +1.4 ps at FF (a lock-up latch's input,
+``scan_lockup_6/D``) and +22.1 ps at SS. The GDS was streamed and its copies
+of the tile's standard cells shared with the top's (94 renamed copies).
+
+The routed clock tree, from ``flow/lrj_top/clock_report.tcl`` on the route
+database with its extraction (late arrivals with 5% derates):
+
+============================  =============  =============
+Figure                        SS             FF
+============================  =============  =============
+Tile clock pins               330.4 to 355.8 225.6 to 245.7
+Tile clock pin spread         25.3 ps        20.0 ps
+West column flops (11,141)    465.3 to 501.1 317.4 to 352.6
+East column flops (3,822)     492.2 to 516.2 328.4 to 349.0
+Insertion to any flop         532.6 ps       356.5 ps
+Skew over every clk flop      75.4 ps        51.5 ps
+============================  =============  =============
+
+Insertion and skew through the top are within 595 ps and 100 ps. The tile
+clock pins are matched to 25.3 ps at SS, against the plan's 15 ps, and the
+top's share to them is 330 to 356 ps, against the plan's 245 ps.
+
+A probe of the sign-off command's DRC (``--only drc`` with one core, on a GDS
+streamed from run 23's global-route database) showed how the command treats
+the top: it cuts the die into 2,185 windows of about 10 um and runs the deck
+on a fifth of them, 437, each in 1 to 3 minutes. The probe was stopped after
+ten windows. In the markers of the nine windows that had ended, read from
+their result files, each M8 and M9 strap pair of the supply grid (1.6 um
+straps with 0.8 um between VDD and VSS) breaks the long-edge spacing rules
+M8.S.8 and M9.S.8, which ask for 1 um. The command counts those rules among
+the ones that stock blocks break and does not judge them; the pair is to be
+drawn 1 um apart when the top is next built from its power stage.
+
+First whole sign-off run of the top (run 24)
+--------------------------------------------
+
+``signoff run signoff/lrj_top.toml -j 13 --record`` on run 24's final
+database and GDS, started with every ``lrj_top`` row taken out of
+``signoff/pending``, so that each check reports as it stands. A first start
+of the run showed that the configuration listed neither the top's constant
+outputs and unread inputs nor the register block's crossings; it was stopped,
+the entries were added (structure and crossings then passed in runs of those
+checks alone), and the run was started again. Its checks, as they reported:
+
+==============  ======  ===========================================================
+Check           Result  Reading
+==============  ======  ===========================================================
+lock            pass
+size            pass    cells inside the tile are not counted
+design          pass
+structure       pass    16 lock-up latches, 19 constant outputs, 14 unread inputs listed
+crossings       pass    four entries: handshake synchronizers, the fabric reset, two qualified transfers
+placement       pass
+bench           pass    16 items
+coverage        pass
+gatesim         pass    24 items
+grid            pass
+equiv           fail    16 of 1,956 macro inputs differ: the first tiles' ``scan_in``
+rtl             fail    the same 16, and 169 registers and 3 outputs behind them
+lvs             pass    metal and vias traced to the cells' pins; the tile's inside not checked
+mutants         pass    survivors 22 and 91, as listed in the README
+electrical      pass
+parasitics      fail    1,590 of 40,314 loaded nets without parasitics at each corner
+corners         pass
+slack           pass    setup +33.9 ps at SS, hold +0.3 ps at FF (func)
+macros          pass
+exceptions      pass
+clocks          pass
+constrained     pass
+sdc             pass
+power           pass    each tile counts with the 8.877 mW of its own run
+ir              pass    static, VDD and VSS each fed at 88 points
+drc             pass    437 of 2,185 windows; 308,545 markers in 18 stock rules, not judged
+routing         pass    non-default-rule nets held to the LEF's spacing
+levels          pass    the tile's whole run says PASS
+goals           pass
+frozen, antenna n/a     nothing frozen; the kit has no antenna rules
+faults, record  n/a     no fault listed; 15 figures written to ``runs/signoff.csv``
+==============  ======  ===========================================================
+
+The verdict was SIGNOFF FAIL: 26 checks passed, and equiv, rtl and
+parasitics failed. The run took 85 minutes on 13 cores, most of it the DRC.
+Its figures include 110.6 mW of power with the tiles, 661,050 um of wire
+and 8,902.3 um2 of the top's own cell area.
+
+The slack is the command's own: in ``func`` setup +33.9 ps at SS, +264.4 ps
+at TT and +330.7 ps at FF, and hold +22.2, +8.1 and +0.3 ps. The worst hold
+path runs from ``scan_in[15]``, whose input delay follows the clock tree, to
+a FIFO flop's scan input in the west column.
+
+Two of the misses had a cause in the configuration or the layout:
+
+- equiv and rtl: the flow feeds the first tile of each row its scan inputs
+  from the lock-up latches, where the RTL ties them low. The tiles do not
+  read them while ``scan_en`` is low, so the configuration's ``[[inserted]]``
+  entry now holds those pins low as well; with it, both checks passed in a
+  run of the two alone (``--only equiv,rtl``). Every difference of the rtl
+  check came through those pins.
+- parasitics: the nets between abutted tiles join two pins that touch at
+  the shared edge, so the router gave them no wire and the extraction no
+  parasitics. The top's ECO stage now draws one wire on each such net that
+  covers its two pins exactly (``flow/lrj_top/abutment.tcl``). Tried on run
+  24's routed database, it drew 1,590 wires, each equal to the union of its
+  pins in the written DEF, and the extraction then annotated all 40,314
+  loaded nets. The final database has not been rebuilt with it at this
+  point.

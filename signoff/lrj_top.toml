@@ -52,10 +52,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_r0_c0/scan_in" = 0, "u_tile_r1_c0/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*", "hscan_in", "hscan_out"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin, stitches the chains through the tiles and adds the lock-up latches after synthesis, and the RTL ties the scan outputs low"
+reason = "the flow swaps every flop for its scan twin, stitches the chains through the tiles and adds the lock-up latches after synthesis, and the RTL ties the scan outputs low; the first tile of each row takes its scan inputs from the lock-up latches where the RTL ties them low, and no tile reads them while scan_en is low"
 
 [[allow]]
 what = "latch"

@@ -17,15 +17,27 @@ band, and the M5 and M6 straps of the power grid cross the whole block.
 The design is not signed off. The tile is: its whole sign-off run gave
 SIGNOFF PASS with 28 checks passed on the database rebuilt from the committed
 files (run 19, run record Tile clock tree and routing), as it had on run 14's
-database before the machine was replaced. The top has its clock trunk and
-global routing, and its detailed routing converges but has not been run to
-its end: with the scan chains ordered for short hops in the west column,
-which holds the framer's FIFOs, its third pass ended with 1,606 markers
-and its fourth was stopped by running out of memory (run 23, run record Top
-clock trunk and routing). Its ECO stage, GDS and
-whole sign-off run are still open. The RTL is frozen at commit
+database before the machine was replaced. The top is routed to its end with
+no marker and no antenna violation, through its ECO stage, fill and GDS
+(run 24, run record Top clock trunk and routing): setup +33.9 ps at SS and
+hold +1.4 ps at FF by the flow's own extraction, 532.6 ps of clock insertion
+and 75.4 ps of skew at SS. In its first whole sign-off run DRC, LVS, slack
+(hold +0.3 ps at FF), IR drop and the other layout checks passed, and three
+checks failed: equiv and rtl on the first tiles' scan inputs, which the
+configuration now holds low (both then passed alone), and parasitics on the
+1,590 nets between abutted tiles, which had no wire. The ECO stage now draws
+those wires; the top's final database is to be rebuilt with them and its
+layout checks run again (run record Top clock trunk and routing, and
+`signoff/pending`). The RTL is frozen at commit
 74d77ad, with the tile's outline at 163.728 x 89.640 um and the top's at
 1,147.824 x 186.84 um (specification, section RTL freeze).
+
+![The routed top](runs/lrj_top_routed.png)
+
+The routed top drawn from its GDS by `flow/picture.py` (run 24): the west
+column with the framer, the sequencer and the register block on the left,
+the twelve tiles in two rows of six, and the east column on the right. M7
+(violet) runs north and south over everything, and M6 (red) covers the tiles.
 
 ## Targets and results
 
@@ -36,12 +48,12 @@ whole sign-off run are still open. The RTL is frozen at commit
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs | met |
 | Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench | met |
 | Cells per tile | about 26,000 (estimate) | 47,264 synthesized, 55,301 placed at K = 12 | run 19, tile sign-off | open, K = 12 is the lowest allowed |
-| Top's own cells | about 14,000 (estimate) | 29,233 synthesized, 43,119 at global route | runs 1 and 20 | open, FIFOs sized for the worst-case event |
-| Cells placed in all | about 326,000 (estimate) | about 707,000 (12 x 55,301 + 43,119) | runs 19 and 20 | open |
+| Top's own cells | about 14,000 (estimate) | 29,233 synthesized, 38,952 placed in the final database | runs 1 and 24, own check (`cells`) | open, FIFOs sized for the worst-case event |
+| Cells placed in all | about 326,000 (estimate) | 702,564 (12 x 55,301 + 38,952), 2.155 times the estimate | runs 19 and 24, own check (`cells`) | open |
 | Tile utilization | 52% | 52.2% | run 19, own check | met |
-| SLVT share | at most 35% | 5.5% of the tile's cells, 7.6% of the top's own | runs 19 and 18 | met so far, the check needs the final top |
+| SLVT share | at most 35% | 4.42% of the tile's cells, 8.41% of the top's own, 4.64% at all levels | runs 19 and 24, own check (`slvt`) | met |
 | Tile clock insertion and skew | 350 ps, 80 ps | 220.8 ps, 59.9 ps at SS | run 19, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
-| Clock insertion and skew through the top | 595 ps, 100 ps | 551.7 ps and 68.9 ps at SS with 5% derates, on placement estimates | run 21, Top clock trunk and routing | not yet measured on a routed top |
+| Clock insertion and skew through the top | 595 ps, 100 ps | 532.6 ps and 75.4 ps at SS with 5% derates, on the routed top with the flow's extraction | run 24, Top clock trunk and routing (`flow/lrj_top/clock_report.tcl`) | met; the own check on the final netlists is in `signoff/pending` |
 | Static IR drop | 1% tile, 2% top | 0.30% at the tile | run 19, tile sign-off (`ir_drop_pct`) | met at the tile, top open |
 | One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist | run 19, pass-through check | met at the tile |
 | Tile Liberty against flat timing | within 10 ps | not run | | open, needs the routed top |
@@ -74,19 +86,29 @@ Known weaknesses:
   replaces its guide by a straight M7 run (run record Top clock trunk and
   routing).
 - The top's column trees are deeper than a tile pin's branch, so every tile
-  pin is delayed alike until the tiles' window meets the west column. The
-  top's share of the insertion, 359 ps to the tile pins at SS, is above the
-  plan's 245 ps; the insertion through the top is 551.7 ps and the skew
-  68.9 ps at the clock tree stage (run 21), within 595 ps and 100 ps.
+  pin is delayed alike until the tiles' window meets the west column. On the
+  routed top (run 24) the top's share of the insertion to the tile pins is
+  330 to 356 ps at SS, above the plan's 245 ps, and the tile pins are
+  matched to 25.3 ps, against the plan's 15 ps; the insertion through the
+  top is 532.6 ps and the skew 75.4 ps, within 595 ps and 100 ps.
 - The framer's FIFOs make the west column wire-bound: about 53 um of wire
   per um2 at 45% utilization, against 19.5 in the tile, a third of it scan
   hops between flops of one FIFO word, which lie in different bit slices.
   With the column at 24% and the chains ordered for short hops (run 23) the
-  top's global-route wire fell from 986,642 to 761,448 um, and the first two
-  passes of detailed routing took 2 h 53 min on fourteen threads (22,842,
-  2,948 and 1,606 markers). The top is not detail-routed to its end yet (run
-  record Top clock trunk and routing). The tile's abstract, which obstructs
-  its own edge pins on M4 and M5, was shown not to be the cause.
+  top's global-route wire fell from 986,642 to 761,448 um. The top's
+  detailed route still takes 3 h 35 min on fourteen threads (36 h 37 min of
+  processor time, 31 GB) for 661,050 um of wire (run 24, run record Top
+  clock trunk and routing). The tile's abstract, which obstructs its own edge
+  pins on M4 and M5, was shown not to be the cause.
+- The top's M8 and M9 supply straps are 1.6 um wide with 0.8 um between the
+  VDD and VSS strap of a pair. The kit's deck asks for 1 um next to an edge
+  of 1 um or longer (M8.S.8, M9.S.8), so each pair is a marker of those
+  rules. The sign-off command counts them among the rules that stock blocks
+  break, and does not judge them; they were read from a probe of the deck on
+  run 23's layout. The power stage should draw the pair at least 1 um apart
+  when the top is next built from that stage.
+- Hold at FF on the routed top is +1.4 ps by the flow's extraction, at the
+  input of a scan lock-up latch (run 24), a thin margin.
 
 ## Using the repository
 
