@@ -605,3 +605,44 @@ Two of the misses had a cause in the configuration or the layout:
   pins in the written DEF, and the extraction then annotated all 40,314
   loaded nets. The final database has not been rebuilt with it at this
   point.
+
+Abutment wires and the second whole sign-off run (run 25)
+---------------------------------------------------------
+
+Run 25 is run 24's routed database through the ECO stage with the abutment
+wires: the stage drew 1,590 wires and again repaired nothing, and the final
+stage, the GDS and the picture were made again. The flow's final report is
+unchanged (setup +33.9 ps at SS, hold +1.4 ps at FF). The whole sign-off run
+was started again with the ``lrj_top:parasitics`` row taken out of
+``signoff/pending`` (``signoff run signoff/lrj_top.toml -j 12 --record``).
+
+The project's own checks on run 25's final netlists, in sta sessions of one
+level and corner each (the tile's netlist and parasitics from its whole
+sign-off run; the top's from whichever of the flow's and the sign-off run's
+extraction was newer when the session began, which the sessions do not
+record):
+
+==============  ======  ======================================================================
+Check           Result  Figures
+==============  ======  ======================================================================
+cells           pass    702,564 placed cells at all levels, 2.155 times the estimate (reported, not bounded)
+slvt            pass    4.42% of the tile's cells, 8.41% of the top's own, 4.64% at all levels
+reset (top)     pass    four-state run of the final netlists
+scan shift      pass    17 chains, 85,626 flops, on run 24's final netlist (run 25 changed no cell)
+clocks          fail    through the top: skew 124.6 ps at SS against 100 ps, insertion 562.1 ps
+flat timing     fail    hold -7.0 ps at FF and -1.6 ps at SS; setup +20.4 ps at SS
+liberty match   fail    6,949 of 7,356 boundary figures off by more than 10 ps at SS, up to 174.5 ps
+==============  ======  ======================================================================
+
+The flow's clock report (run 24) gave 75.4 ps of skew over the top's own
+registers and the tiles' from their model; the flat check counts every
+register inside the tiles, and finds 124.6 ps between a framer flop
+(``u_framer.data_q[0][8]``) and a jet-queue flop of ``u_tile_r1_c4``. The
+flat hold miss runs from the west column's last consumer-stream register into
+the first register of ``u_tile_r1_c0``, whose clock arrives 88 ps later; the
+sign-off command, which times the tile by its Liberty view, found hold +0.3
+ps. The flat sessions also report 2,618 drivers without parasitics, not yet
+traced. The Liberty misses are large and systematic (the tile's
+``scan_out`` arrivals 100 to 175 ps later flat than in the model), so the
+views or the check's comparison need to be read before the top's tree or
+hold margins are changed; that has not been done.

@@ -24,11 +24,15 @@ hold +1.4 ps at FF by the flow's own extraction, 532.6 ps of clock insertion
 and 75.4 ps of skew at SS. In its first whole sign-off run DRC, LVS, slack
 (hold +0.3 ps at FF), IR drop and the other layout checks passed, and three
 checks failed: equiv and rtl on the first tiles' scan inputs, which the
-configuration now holds low (both then passed alone), and parasitics on the
-1,590 nets between abutted tiles, which had no wire. The ECO stage now draws
-those wires; the top's final database is to be rebuilt with them and its
-layout checks run again (run record Top clock trunk and routing, and
-`signoff/pending`). The RTL is frozen at commit
+configuration now holds low, and parasitics on the 1,590 nets between
+abutted tiles, which had no wire. The ECO stage now draws those wires (run
+25), and the second whole run was under way at this commit, with
+parasitics, equiv and rtl passing. The project's own checks on the routed
+top pass for cells, SLVT share, the four-state reset and the scan shift
+through all 17 chains, and fail for flat timing (hold -7.0 ps at FF), the
+clock skew through the top (124.6 ps at SS, flat over every register) and
+the tile's Liberty against flat timing (run record Top clock trunk and
+routing, and `signoff/pending`). The RTL is frozen at commit
 74d77ad, with the tile's outline at 163.728 x 89.640 um and the top's at
 1,147.824 x 186.84 um (specification, section RTL freeze).
 
@@ -44,6 +48,7 @@ the twelve tiles in two rows of six, and the east column on the right. M7
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Clock frequency, tile | 900 MHz at SS with 5% OCV | setup +9.9 ps at SS, hold +14.1 ps at FF, both modes | run 19, tile sign-off | met |
+| Clock frequency, top | 900 MHz at SS with 5% OCV | setup +33.9 ps at SS, hold +0.3 ps at FF by the sign-off command (tile by its Liberty); flat, hold -7.0 ps at FF | run 24, top sign-off; run 25, own check (`flat_timing`) | met by the sign-off command, missed flat |
 | Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 19 | met |
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs | met |
 | Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench | met |
@@ -53,10 +58,10 @@ the twelve tiles in two rows of six, and the east column on the right. M7
 | Tile utilization | 52% | 52.2% | run 19, own check | met |
 | SLVT share | at most 35% | 4.42% of the tile's cells, 8.41% of the top's own, 4.64% at all levels | runs 19 and 24, own check (`slvt`) | met |
 | Tile clock insertion and skew | 350 ps, 80 ps | 220.8 ps, 59.9 ps at SS | run 19, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
-| Clock insertion and skew through the top | 595 ps, 100 ps | 532.6 ps and 75.4 ps at SS with 5% derates, on the routed top with the flow's extraction | run 24, Top clock trunk and routing (`flow/lrj_top/clock_report.tcl`) | met; the own check on the final netlists is in `signoff/pending` |
+| Clock insertion and skew through the top | 595 ps, 100 ps | flat over all 85,551 clk registers: 562.1 ps and 124.6 ps at SS; over the top's own registers and the tiles' model, 532.6 ps and 75.4 ps | run 25, own check (`clocks`); run 24, `flow/lrj_top/clock_report.tcl` | skew missed |
 | Static IR drop | 1% tile, 2% top | 0.30% at the tile | run 19, tile sign-off (`ir_drop_pct`) | met at the tile, top open |
 | One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist | run 19, pass-through check | met at the tile |
-| Tile Liberty against flat timing | within 10 ps | not run | | open, needs the routed top |
+| Tile Liberty against flat timing | within 10 ps | 6,949 of 7,356 boundary figures off by more than 10 ps at SS, up to 174.5 ps | run 25, own check (`liberty_match`) | missed, cause not found |
 
 Open items of the sign-off command, and the misses of the project's own
 checks, stand in `signoff/pending`.
@@ -109,6 +114,14 @@ Known weaknesses:
   when the top is next built from that stage.
 - Hold at FF on the routed top is +1.4 ps by the flow's extraction, at the
   input of a scan lock-up latch (run 24), a thin margin.
+- Flat timing of the routed top, with every tile's netlist and parasitics,
+  misses hold by 7.0 ps at FF, from the west column's last consumer-stream
+  register into the first register of a tile, and finds 124.6 ps of clock
+  skew over all registers at SS (run 25). The sign-off command, which times
+  the tiles by their Liberty views, finds hold +0.3 ps. Those views differ
+  from flat timing at the tile's boundary by up to 174.5 ps at SS, and the
+  cause has not been found, so the top's timing rests on views that the
+  project's own check does not confirm.
 
 ## Using the repository
 
