@@ -646,3 +646,16 @@ traced. The Liberty misses are large and systematic (the tile's
 ``scan_out`` arrivals 100 to 175 ps later flat than in the model), so the
 views or the check's comparison need to be read before the top's tree or
 hold margins are changed; that has not been done.
+
+The second whole run gave SIGNOFF PASS: 29 checks passed, and frozen,
+antenna, rebuilt, faults and record had nothing to judge (the last wrote its
+15 figures to ``runs/signoff.csv``). Parasitics now annotates every loaded
+net, and equiv and rtl pass with the tiles' scan inputs held. Its figures:
+setup +33.9 ps at SS and hold +0.3 ps at FF in both modes, static IR drop
+1.49% on VDD and 1.29% on VSS (against 2%, at the tile-pin clock buffers of
+the middle of the array and the east column), clock skew 72.1 ps over the
+top's own registers, 110.6 mW, 661,279 um of wire and no DRC marker outside
+the stock rules in 437 windows. The run took 75 minutes on 12 cores. The own
+check of the IR split, run afterwards on the two whole runs' reports, gives
+0.26% and 0.30% for the tile and 1.49% and 1.29% for the top, 1.76% and
+1.59% in all (check passes).

@@ -14,31 +14,24 @@ of runs): M2 grey, M3 green, M4 yellow, M5 blue and M6 red, each over the
 layer below. The long M6 runs along the south edge carry the pass-through
 band, and the M5 and M6 straps of the power grid cross the whole block.
 
-The design is not signed off. The tile is: its whole sign-off run gave
-SIGNOFF PASS with 28 checks passed on the database rebuilt from the committed
-files (run 19, run record Tile clock tree and routing), as it had on run 14's
-database before the machine was replaced. The top is routed to its end with
-no marker and no antenna violation, through its ECO stage, fill and GDS
-(run 24, run record Top clock trunk and routing): setup +33.9 ps at SS and
-hold +1.4 ps at FF by the flow's own extraction, 532.6 ps of clock insertion
-and 75.4 ps of skew at SS. In its first whole sign-off run DRC, LVS, slack
-(hold +0.3 ps at FF), IR drop and the other layout checks passed, and three
-checks failed: equiv and rtl on the first tiles' scan inputs, which the
-configuration now holds low, and parasitics on the 1,590 nets between
-abutted tiles, which had no wire. The ECO stage now draws those wires (run
-25), and the second whole run was under way at this commit, with
-parasitics, equiv and rtl passing. The project's own checks on the routed
-top pass for cells, SLVT share, the four-state reset and the scan shift
-through all 17 chains, and fail for flat timing (hold -7.0 ps at FF), the
-clock skew through the top (124.6 ps at SS, flat over every register) and
-the tile's Liberty against flat timing (run record Top clock trunk and
-routing, and `signoff/pending`). The RTL is frozen at commit
+Both levels pass the sign-off command. The tile's whole run gave SIGNOFF
+PASS with 28 checks passed on the database rebuilt from the committed files
+(run 19, run record Tile clock tree and routing). The top is routed to its
+end with no marker, through its ECO stage, fill and GDS, and its whole run
+gave SIGNOFF PASS with 29 checks passed (run 25, run record Top clock trunk
+and routing): setup +33.9 ps at SS, hold +0.3 ps at FF, static IR drop
+1.49%, no DRC marker outside the stock rules. Three of the project's own
+checks still miss on the routed top, so the design is not yet ready to hand
+on: flat timing across the hierarchy misses hold by 7.0 ps at FF, the clock
+skew over every register through the top is 124.6 ps at SS against 100 ps,
+and the tile's Liberty differs from flat timing at its boundary by up to
+174.5 ps (`signoff/pending`). The RTL is frozen at commit
 74d77ad, with the tile's outline at 163.728 x 89.640 um and the top's at
 1,147.824 x 186.84 um (specification, section RTL freeze).
 
 ![The routed top](runs/lrj_top_routed.png)
 
-The routed top drawn from its GDS by `flow/picture.py` (run 24): the west
+The routed top drawn from its GDS by `flow/picture.py` (run 25): the west
 column with the framer, the sequencer and the register block on the left,
 the twelve tiles in two rows of six, and the east column on the right. M7
 (violet) runs north and south over everything, and M6 (red) covers the tiles.
@@ -48,7 +41,7 @@ the twelve tiles in two rows of six, and the east column on the right. M7
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Clock frequency, tile | 900 MHz at SS with 5% OCV | setup +9.9 ps at SS, hold +14.1 ps at FF, both modes | run 19, tile sign-off | met |
-| Clock frequency, top | 900 MHz at SS with 5% OCV | setup +33.9 ps at SS, hold +0.3 ps at FF by the sign-off command (tile by its Liberty); flat, hold -7.0 ps at FF | run 24, top sign-off; run 25, own check (`flat_timing`) | met by the sign-off command, missed flat |
+| Clock frequency, top | 900 MHz at SS with 5% OCV | setup +33.9 ps at SS, hold +0.3 ps at FF by the sign-off command (tiles by their Liberty); flat, hold -7.0 ps at FF | run 25, top sign-off; own check (`flat_timing`) | met by the sign-off command, missed flat |
 | Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 19 | met |
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs | met |
 | Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench | met |
@@ -59,7 +52,7 @@ the twelve tiles in two rows of six, and the east column on the right. M7
 | SLVT share | at most 35% | 4.42% of the tile's cells, 8.41% of the top's own, 4.64% at all levels | runs 19 and 24, own check (`slvt`) | met |
 | Tile clock insertion and skew | 350 ps, 80 ps | 220.8 ps, 59.9 ps at SS | run 19, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
 | Clock insertion and skew through the top | 595 ps, 100 ps | flat over all 85,551 clk registers: 562.1 ps and 124.6 ps at SS; over the top's own registers and the tiles' model, 532.6 ps and 75.4 ps | run 25, own check (`clocks`); run 24, `flow/lrj_top/clock_report.tcl` | skew missed |
-| Static IR drop | 1% tile, 2% top | 0.30% at the tile | run 19, tile sign-off (`ir_drop_pct`) | met at the tile, top open |
+| Static IR drop | 1% tile, 2% top | 0.30% at the tile, 1.49% at the top (VDD), 1.76% in all | run 19 and run 25, sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
 | One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist | run 19, pass-through check | met at the tile |
 | Tile Liberty against flat timing | within 10 ps | 6,949 of 7,356 boundary figures off by more than 10 ps at SS, up to 174.5 ps | run 25, own check (`liberty_match`) | missed, cause not found |
 
