@@ -28,6 +28,27 @@ if {$view eq "lef"} {
   exit
 }
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+# The final stage's parasitics, which it extracted from this database. An
+# extraction made here in the session annotates no timing corner, so the model
+# would be written with pin loads alone and no wire; every driver with a load
+# must therefore carry parasitics, or the session stops.
+read_spef $build_dir/final/final.spef
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set dangling 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    error "unannotated driver $name is not a pin"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+    error "driver $name has loads but no parasitics"
+  }
+  incr dangling
+}
+puts "parasitics: $dangling unannotated drivers, each without a load"
 write_timing_model -library_name ${block}_$view -cell_name $block $build_dir/views/${block}_$view.lib

@@ -39,7 +39,7 @@ build/lrj_tile/eco.odb: build/lrj_tile/stamps/eco
 build/lrj_tile/stamps/final: build/lrj_tile/eco.odb flow/final.tcl constraints/lrj_tile.func.sdc $(backend_session) FORCE
 	$(stamp)
 
-build/lrj_tile/final/final.odb build/lrj_tile/final/final.def build/lrj_tile/final/final.v &: build/lrj_tile/stamps/final
+build/lrj_tile/final/final.odb build/lrj_tile/final/final.def build/lrj_tile/final/final.v build/lrj_tile/final/final.spef &: build/lrj_tile/stamps/final
 	BLOCK=lrj_tile $(OPENROAD) flow/final.tcl > build/lrj_tile/logs/final.log 2>&1
 
 build/lrj_tile/final/final.gds: build/lrj_tile/final/final.def flow/stream.py
@@ -48,5 +48,5 @@ build/lrj_tile/final/final.gds: build/lrj_tile/final/final.def flow/stream.py
 build/lrj_tile/final/lrj_tile.png: build/lrj_tile/final/final.gds flow/picture.py
 	$(KLAYOUT_PYTHON) flow/picture.py $< $@ 800 > build/lrj_tile/logs/picture.log 2>&1
 
-# views of the routed tile
-build/lrj_tile/stamps/views: build/lrj_tile/final/final.odb
+# views of the routed tile, timed with the final stage's parasitics
+build/lrj_tile/stamps/views: build/lrj_tile/final/final.odb build/lrj_tile/final/final.spef

@@ -11,8 +11,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+# A strap pair's long edges stand at least 1 um apart on M8 and M9, as the
+# deck's long-edge spacing rules ask; 0.8 um broke them along every pair.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 25.0 -offset 5.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
