@@ -42,7 +42,17 @@ Clock insertion and skew   one register's late arrival blanked          register
 Flat timing                hold line removed from the FF summary        summary lacks a figure, exit 1
 Liberty against flat       one model figure replaced by 12x4            unreadable figure, exit 1
 IR split                   a report with the tile's VDD drop at 1.3%    over the level's 1%, exit 1
+Flat timing, parasitics    FF summary with 3 drivers that have loads    3 drivers with loads have no parasitics,
+                           and no parasitics                            CHECK FAIL, exit 1
+Timing views' parasitics   the tile's final SPEF with the first net     driver _64656_/Y has loads but no
+(flow/views.tcl)           (``_00000_``) removed                        parasitics, exit 1, no view written
 =========================  ===========================================  ============================================
+
+The last two rows were added with the views' parasitics fix of run 26: the
+views session had extracted parasitics that no timing corner took up, and
+now reads the final stage's SPEF and stops on a loaded driver without
+parasitics; the flat summaries now count such drivers apart from the clock
+tree's dummy loads, which drive nothing.
 
 On the databases that exist they printed the figures below. The tile was
 read after global routing and the top after its clock tree. The clock figures

@@ -6,7 +6,7 @@ import argparse
 import os
 import sys
 
-KEYS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "unannotated_drivers")
+KEYS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "unannotated_drivers", "unannotated_loaded_drivers")
 
 
 def fail(message):
@@ -42,7 +42,7 @@ failures = 0
 for corner in ("ss", "ff"):
     values = summary(os.path.join(arguments.reports, f"top_{corner}", "summary.txt"), corner)
     for key in KEYS:
-        if key == "unannotated_drivers":
+        if key.startswith("unannotated"):
             print(f"FIGURE flat_{key}_{corner} {values[key]:.0f}")
         else:
             print(f"FIGURE flat_{key}_ps_{corner} {values[key]:.1f}")
@@ -50,6 +50,10 @@ for corner in ("ss", "ff"):
         if values[f"{kind}_wns"] < 0:
             print(f"{corner}: {kind} slack {values[kind + '_wns']:.1f} ps, total {values[kind + '_tns']:.1f} ps")
             failures += 1
+    # a driver with loads and no parasitics would time its net as a bare load
+    if values["unannotated_loaded_drivers"] > 0:
+        print(f"{corner}: {values['unannotated_loaded_drivers']:.0f} drivers with loads have no parasitics")
+        failures += 1
 
 print("CHECK FAIL" if failures else "CHECK PASS")
 sys.exit(1 if failures else 0)

@@ -106,8 +106,31 @@ puts $summary [format "setup_tns %.2f" [sta::total_negative_slack -max]]
 puts $summary [format "hold_wns %.2f" [sta::worst_slack -min]]
 puts $summary [format "hold_tns %.2f" [sta::total_negative_slack -min]]
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "the parasitic annotation report has no count of unannotated drivers"
+}
+# A driver without parasitics matters only where it has a load; the clock
+# tree's dummy loads drive nothing.
+set listed 0
+set loaded 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    error "unannotated driver $name is not a pin"
+  }
+  incr listed
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+    incr loaded
+  }
+}
+if {$listed != $unannotated} {
+  error "the parasitic annotation report counts $unannotated unannotated drivers and lists $listed"
+}
 puts $summary "unannotated_drivers $unannotated"
+puts $summary "unannotated_loaded_drivers $loaded"
 close $summary
