@@ -19,8 +19,11 @@ build/lrj_tile/groute.odb: build/lrj_tile/stamps/groute
 build/lrj_tile/stamps/route: build/lrj_tile/groute.odb flow/route.tcl $(backend_session) FORCE
 	$(stamp)
 
+# The detailed routes of the route and ECO stages are most of the tile's run;
+# their thread count is pinned, since the router's result follows it.
+TILE_ROUTE_THREADS ?= 14
 build/lrj_tile/route.odb build/lrj_tile/route.spef &: build/lrj_tile/stamps/route
-	BLOCK=lrj_tile $(OPENROAD) flow/route.tcl > build/lrj_tile/logs/route.log 2>&1
+	THREADS=$(TILE_ROUTE_THREADS) BLOCK=lrj_tile $(OPENROAD) flow/route.tcl > build/lrj_tile/logs/route.log 2>&1
 
 # last fixes on the routed database; a session that stops on a pin without
 # access point (status 3) is run again fresh, at most four times
@@ -30,7 +33,7 @@ build/lrj_tile/stamps/eco: build/lrj_tile/route.odb build/lrj_tile/route.spef fl
 build/lrj_tile/eco.odb: build/lrj_tile/stamps/eco
 	rm -f build/lrj_tile/eco_access.nets
 	for attempt in 1 2 3 4; do \
-	  BLOCK=lrj_tile $(OPENROAD) flow/lrj_tile/eco.tcl > build/lrj_tile/logs/eco.log 2>&1 && break; \
+	  THREADS=$(TILE_ROUTE_THREADS) BLOCK=lrj_tile $(OPENROAD) flow/lrj_tile/eco.tcl > build/lrj_tile/logs/eco.log 2>&1 && break; \
 	  status=$$?; cp build/lrj_tile/logs/eco.log build/lrj_tile/logs/eco_attempt$$attempt.log; \
 	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then exit $$status; fi; \
 	done
