@@ -35,6 +35,8 @@ Run    Level     Stage reached     WNS (ps)    TNS (ps)     Hold   Overflow  DRC
 23     lrj_top   global route      +60.1       0            +10.0  224 (1)   --      not kept    Top clock trunk and routing
 24     lrj_top   ECO, final        +33.9       0            +1.4   --        0       8,902       Top clock trunk and routing
 25     lrj_top   ECO, sign-off     +33.9       0            +0.3   --        0       8,902       Top clock trunk and routing
+26     lrj_top   clock tree        +7.6        0            --     --        --      not kept    Top clock trunk and routing
+27     lrj_tile  ECO, sign-off     +9.1        0            +14.4  --        0       7,565       Tile clock tree and routing
 =====  ========  ================  ==========  ===========  =====  ========  ======  ==========  ======================================
 
 Runs 1 to 4 used the RTL of commits 0c496d4 to ddbe682 (K = 12), and runs 5
@@ -49,7 +51,7 @@ rules that stock blocks break too. Run 14 is the tile's final database after
 the ECO stage, judged by the sign-off command. Run 20 is the top with its
 columns at 45% on run 19's views; its overflow is again the clock's climb.
 Run 21 is run 20's placement with the tile pins delayed in the clock tree.
-Run 22 has the west column at 24% utilization; its second row is the markers after the first pass of its detailed route, which was stopped in the second pass. Run 23 is run 22's floorplan with the scan chains ordered for short hops. Run 24 is run 23's global-route database routed to its end; its figures are the flow's final report, with the router's extraction, and its area is that of the top's own cells, fill and taps aside. Run 25 is run 24's routed database through the ECO stage with the wires between abutted tiles, timed by the sign-off command, which times the tiles by their Liberty views. Run 15's overflow is that of one
+Run 22 has the west column at 24% utilization; its second row is the markers after the first pass of its detailed route, which was stopped in the second pass. Run 23 is run 22's floorplan with the scan chains ordered for short hops. Run 24 is run 23's global-route database routed to its end; its figures are the flow's final report, with the router's extraction, and its area is that of the top's own cells, fill and taps aside. Run 25 is run 24's routed database through the ECO stage with the wires between abutted tiles, timed by the sign-off command, which times the tiles by their Liberty views. Run 26 is the top rebuilt on the tile views that carry the routed tile's parasitics, with its M8 and M9 strap pairs 1.2 um apart; the machine was shut down during its global route. Run 27 is the tile rebuilt from the committed files on another new machine, its detailed routes on 14 threads, judged by the sign-off command. Run 15's overflow is that of one
 net, the clock's climb over a tile, whose guide the stage replaces; it was
 timed with the routed tile's views before its ECO stage. Run 16 rebuilt the
 tile from the committed files on a new machine; its figures are those of

@@ -285,3 +285,35 @@ The final database (run 19) has +9.0 ps of setup at SS, +72.9 ps at FF, and
 +14.4 ps of hold at FF (+24.2 ps at SS) by the router's extraction, at 52%
 utilization with 5.5% SLVT cells. Its insertion at SS is 178.3 to 255.4 ps
 with the 5% derates.
+
+Second rebuild on a new machine (run 27)
+----------------------------------------
+
+The machine was replaced again and the build folder with it, so the tile
+was rebuilt by make from the committed files (commit ede59b3), whose views
+stage now reads the final stage's parasitics. The route and ECO stages'
+detailed routes now run on 14 threads (``TILE_ROUTE_THREADS``), every other
+stage on eight; the machine ran only this build and, for its first 20
+minutes, CI::
+
+    synthesis to place    7 minutes
+    clock tree            3 minutes
+    global route          9 minutes   setup +4.2 ps SS, +69.8 ps FF; 901 hold buffers
+    detailed route        45 minutes  12,583 markers after the first pass, 0 after the seventh
+    ECO                   34 minutes  two sessions; the first stopped on DRT-1231
+    final and views       5 minutes
+
+The ECO repeated run 19's: 245 nets routed again, the first session stopped
+on DRT-1231 at ``u_jet_queue.owned_jet[145]$_DFFE_PP_/SE``, and the second,
+with that pin's net also routed again, reached 0 markers after five passes
+(27.7 minutes). The final database has +8.4 ps of setup at SS, +72.6 ps at
+FF, and +14.4 ps of hold at FF (+25.0 ps at SS) by the router's extraction.
+
+The tile's whole sign-off run on it (``signoff run signoff/lrj_tile.toml -j
+6 --record``, 17.6 minutes) gave SIGNOFF PASS with 27 checks passed, and
+frozen, macros, antenna, rebuilt, levels, faults and record with nothing to
+judge: setup +9.1 ps at SS, hold +14.4 ps at FF, 8.88 mW, 286,105 um of
+wire. Its figures replace run 19's in ``runs/signoff.csv``. The project's
+own checks on it: utilization 52.19%, the pass-through check, the
+four-state reset run and the scan shift through all 8 chains (5,873 flops)
+pass.

@@ -659,3 +659,66 @@ the stock rules in 437 windows. The run took 75 minutes on 12 cores. The own
 check of the IR split, run afterwards on the two whole runs' reports, gives
 0.26% and 0.30% for the tile and 1.49% and 1.29% for the top, 1.76% and
 1.59% in all (check passes).
+
+The tile's views without wires (run 26)
+---------------------------------------
+
+The views stage extracted the routed tile's parasitics in its own session
+but read none of them into a timing corner, so ``write_timing_model`` wrote
+every arc from pin loads alone: a session on run 19's final database listed
+all 55,462 drivers as unannotated. With the final stage's SPEF read, the
+clock-to-output of ``cons_out_valid`` at SS came to 335.5 ps against the
+view's 260.4 ps, and the tile's clock tree path to 221.3 ps (longest) and
+167.3 ps (shortest) against 176.9 and 126.8 ps. The top's clock tree, which
+balances its own registers against the tile insertion read from those views,
+therefore clocked them about 77 ps early against the tiles' registers: that
+is the 124.6 ps of flat skew and the -7.0 ps of flat hold of run 25.
+
+The views stage now reads the final stage's SPEF and stops on any driver
+that has a load but no parasitics (the tile's 168 clock-tree dummy loads
+drive nothing); the flat sessions count such drivers, and the flat timing
+check fails on any. With views rewritten so, the model sessions on run 25's
+top gave setup +33.9 ps and hold +18.5 ps at SS and hold +0.3 ps at FF, and
+the Liberty check's largest difference fell from 174.5 to 41.9 ps at SS
+(3,210 figures over 10 ps) and from 100.7 to 28.5 ps at FF (2,338).
+
+The top's M8 and M9 strap pairs are now drawn 1.2 um apart (0.8 um before),
+above the 1 um that the deck asks next to a long edge; a probe of the power
+stage showed the gaps at 1.2 um and the grid connected, and the bump sources
+of the sign-off configuration were written again from that grid.
+
+Run 26 rebuilt the top on those views and that grid. Its clock tree stage
+put three delay buffers on each tile pin (five before), for 341.9 ps at the
+tile pins at SS against the 536.2 ps that the west column's mean arrival
+asks, and ended with +7.6 ps of setup at SS. The machine was shut down during
+its global route, and the build folder with it.
+
+Pin slack properties and the Liberty check
+------------------------------------------
+
+The Liberty check compares required times at the tile inputs, which the
+flat session read as each input leaf's arrival plus its slack property. In
+a flat session on run 25, those properties were 45 to 56 ps more optimistic
+than the slack of the worst path through the same pin
+(``u_tile_r0_c3/input87/A``: 792.8 ps by property, 747.6 ps by path search);
+on the tile alone and in the model session the two agreed.
+
+A probe of the flat top on run 28's clock-tree database (its placement
+estimates, the routed tile's netlist and parasitics at SS) compared both on
+60 input leaves of ``u_tile_r0_c3``, setup and hold at both edges: 5 of
+the 240 figures, on 2 leaves, differed by more than 1 ps, by 10.6 to 56.4
+ps, the properties being optimistic each time (``input81/A``, rise, hold required 390.1 ps by property, 440.9 ps
+by path). With clock reconvergence pessimism removal off, the properties and
+the path search agreed on all 40 figures compared (10 leaves), within 0.1 fs, and the
+difference at ``input81/A`` was the removal's credit: 11.1 ps on the worst
+path, 61.8 ps in the property. Path search took about 0.7 s a query, some
+90 minutes a session for every input leaf of twelve tiles at both edges and
+both delays.
+
+``scripts/timing_reports.tcl`` therefore reads the boundary figures with the
+removal off, in the model and flat sessions alike: a path into or out of a
+tile leaves the common clock path ahead of the tile's clock pin in both, so
+the credit is the same on both sides of the comparison. Its worst slacks
+keep the removal on, as the sign-off command does, and are now the worse of
+the timer's endpoint slack and the worst path's slack; both are written to
+the summary.

@@ -45,11 +45,46 @@ foreach pin [all_registers -clock_pins] {
 }
 close $arrivals
 
+# Worst slacks, with clock reconvergence pessimism removal as in sign-off.
+# The timer's endpoint slacks take the credit of the path that it keeps for
+# each tag, which can be larger than the credit of the worst path, so each
+# figure is the worse of that and of the worst path found by path search.
+proc worst_path_slack {delay} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} {
+    error "path search found no $delay path"
+  }
+  return $worst
+}
+set worst [dict create]
+foreach {kind delay} {setup max hold min} {
+  set pins [sta::worst_slack -$delay]
+  set path [worst_path_slack $delay]
+  dict set worst ${kind}_wns_pins $pins
+  dict set worst ${kind}_wns_path $path
+  dict set worst ${kind}_wns [expr {min($pins, $path)}]
+  dict set worst ${kind}_tns [sta::total_negative_slack -$delay]
+}
+
 # Boundary figures of every tile port. A model pin is read where it stands.
+# They are read from pin properties with clock reconvergence pessimism
+# removal off, in the model and the flat sessions alike. With it on, a pin's
+# slack property took a credit up to 51 ps larger than that of the worst path
+# through the pin, on a few tile inputs of the flat top (probe of run 28's
+# clock-tree database), while with it off the properties equalled the path
+# search's figures; path search at every pin took about 0.7 s a query, some
+# 90 minutes a session. The credit is the same on both sides of the
+# comparison, since a path into or out of a tile leaves the common clock path
+# ahead of the tile's clock pin in both.
 # In the flat design an output is read at its driver inside the tile and an
 # input at its loads inside the tile, which leaves out only the short wire
 # between the port and its port buffer.
 if {$level ne "tile"} {
+  set sta_crpr_enabled 0
   set boundary [open $report_dir/boundary.tsv w]
   foreach tile [lsort [lmap cell [get_cells u_tile_*] {get_full_name $cell}]] {
     foreach pin [get_pins $tile/*] {
@@ -101,10 +136,9 @@ if {$level ne "tile"} {
 set summary [open $report_dir/summary.txt w]
 puts $summary "level $level"
 puts $summary "corner $corner"
-puts $summary [format "setup_wns %.2f" [sta::worst_slack -max]]
-puts $summary [format "setup_tns %.2f" [sta::total_negative_slack -max]]
-puts $summary [format "hold_wns %.2f" [sta::worst_slack -min]]
-puts $summary [format "hold_tns %.2f" [sta::total_negative_slack -min]]
+foreach key {setup_wns setup_tns hold_wns hold_tns setup_wns_pins setup_wns_path hold_wns_pins hold_wns_path} {
+  puts $summary [format "$key %.2f" [dict get $worst $key]]
+}
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
