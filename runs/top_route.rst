@@ -722,3 +722,42 @@ the credit is the same on both sides of the comparison. Its worst slacks
 keep the removal on, as the sign-off command does, and are now the worse of
 the timer's endpoint slack and the worst path's slack; both are written to
 the summary.
+
+Rebuild on a new machine (run 28)
+---------------------------------
+
+Run 28 built the top from the committed files on run 27's tile and views
+(``make top``), alone on the machine apart from the tile's sign-off run
+during its first 20 minutes. It repeated run 26 up to the clock tree to the
+figure (``cts_alignment.rpt``: three delay buffers on each tile pin, 341.8
+ps at the tile pins at SS against the west column's 535.9 ps; setup +7.6 ps
+at SS). The stages took 2 h 34 min in all::
+
+    synthesis to placement   6 minutes
+    clock tree               9 minutes
+    global route             12 minutes  overflow 224, again the clock's climb alone; setup +65.6 ps SS
+    detailed route           2 h 0 min   14 threads, 19 h 52 min of processor time, 31.4 GB peak
+    ECO, final, GDS          5 minutes   no timing miss to repair; 1,590 abutment wires
+
+The detailed route's markers after each of its eight passes were 22,725,
+3,005, 1,755, 57, 3, 2, 2 and 0, for 660,782 um of wire (run 24: seven
+passes, 661,050 um, 3 h 35 min). The final database has +29.9 ps of setup
+at SS and +263.0 ps at FF, and hold +23.0 ps at SS and +1.4 ps at FF, by
+the flow's extraction with the tiles timed by their views.
+
+The routed clock (``flow/lrj_top/clock_report.tcl``, late arrivals with the
+5% derates, the tiles' registers from the model):
+
+========================  ===================  ===================
+Figure                    SS                   FF
+========================  ===================  ===================
+tile clock pins           291.5 to 316.9 ps    200.3 to 220.5 ps
+tile registers            458.1 to 538.4 ps    308.3 to 367.0 ps
+west column registers     465.1 to 501.3 ps    317.2 to 352.8 ps
+east column registers     513.3 to 538.2 ps    342.2 to 363.2 ps
+insertion, skew           538.4 ps, 80.3 ps    367.0 ps, 58.7 ps
+========================  ===================  ===================
+
+The top's share of the insertion to the tile pins fell from 330 to 356 ps
+(run 24) to 291.5 to 316.9 ps, still above the plan's 245 ps, and the tile
+pins are matched to 25.4 ps against the plan's 15 ps.

@@ -146,19 +146,28 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "the parasitic annotation report has no count of unannotated drivers"
 }
 # A driver without parasitics matters only where it has a load; the clock
-# tree's dummy loads drive nothing.
+# tree's dummy loads and the top's unread inputs drive nothing. A driver is a
+# cell pin or an input port; a port is no pin of its own net.
+proc driver_has_loads {name} {
+  set driver [get_pins -quiet $name]
+  set own 1
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+    set own 0
+  }
+  if {$driver eq ""} {
+    error "unannotated driver $name is neither a pin nor a port"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  return [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > $own}]
+}
 set listed 0
 set loaded 0
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
-  set driver [get_pins -quiet $name]
-  if {$driver eq ""} {
-    error "unannotated driver $name is not a pin"
-  }
   incr listed
-  set net [get_nets -quiet -of_objects $driver]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+  if {[driver_has_loads $name]} {
     incr loaded
   }
 }

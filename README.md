@@ -40,20 +40,20 @@ the twelve tiles in two rows of six, and the east column on the right. M7
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock frequency, tile | 900 MHz at SS with 5% OCV | setup +9.9 ps at SS, hold +14.1 ps at FF, both modes | run 19, tile sign-off | met |
+| Clock frequency, tile | 900 MHz at SS with 5% OCV | setup +9.1 ps at SS, hold +14.4 ps at FF, both modes | run 27, tile sign-off | met |
 | Clock frequency, top | 900 MHz at SS with 5% OCV | setup +33.9 ps at SS, hold +0.3 ps at FF by the sign-off command (tiles by their Liberty); flat, hold -7.0 ps at FF | run 25, top sign-off; own check (`flat_timing`) | met by the sign-off command, missed flat |
-| Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 19 | met |
+| Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 27 | met |
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs | met |
 | Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench | met |
 | Cells per tile | about 26,000 (estimate) | 47,264 synthesized, 55,301 placed at K = 12 | run 19, tile sign-off | open, K = 12 is the lowest allowed |
 | Top's own cells | about 14,000 (estimate) | 29,233 synthesized, 38,952 placed in the final database | runs 1 and 24, own check (`cells`) | open, FIFOs sized for the worst-case event |
 | Cells placed in all | about 326,000 (estimate) | 702,564 (12 x 55,301 + 38,952), 2.155 times the estimate | runs 19 and 24, own check (`cells`) | open |
-| Tile utilization | 52% | 52.2% | run 19, own check | met |
+| Tile utilization | 52% | 52.19% | run 27, own check | met |
 | SLVT share | at most 35% | 4.42% of the tile's cells, 8.41% of the top's own, 4.64% at all levels | runs 19 and 24, own check (`slvt`) | met |
-| Tile clock insertion and skew | 350 ps, 80 ps | 220.8 ps, 59.9 ps at SS | run 19, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
+| Tile clock insertion and skew | 350 ps, 80 ps | 220.5 ps, 60.2 ps at SS | run 27, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
 | Clock insertion and skew through the top | 595 ps, 100 ps | flat over all 85,551 clk registers: 562.1 ps and 124.6 ps at SS; over the top's own registers and the tiles' model, 532.6 ps and 75.4 ps | run 25, own check (`clocks`); run 24, `flow/lrj_top/clock_report.tcl` | skew missed |
 | Static IR drop | 1% tile, 2% top | 0.30% at the tile, 1.49% at the top (VDD), 1.76% in all | run 19 and run 25, sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
-| One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist | run 19, pass-through check | met at the tile |
+| One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist | run 27, pass-through check | met at the tile |
 | Tile Liberty against flat timing | within 10 ps | 6,949 of 7,356 boundary figures off by more than 10 ps at SS, up to 174.5 ps | run 25, own check (`liberty_match`) | missed, cause not found |
 
 Open items of the sign-off command, and the misses of the project's own
@@ -130,8 +130,8 @@ The test command, which CI (`.ci/run`) runs:
 It runs the model test, the four-state reset simulations, the benches with
 coverage and mutants at both levels, the tile's flow through global
 placement, the early sign-off of both levels and the floorplan check, in
-three parts side by side on 8 cores. It took 23.4 minutes in a fresh clone,
-over the aim of 20 minutes. The top's mutants (twelve tiles simulated as RTL)
+three parts side by side on 8 cores. It took 21.0 minutes in a fresh clone
+of commit ede59b3, over the aim of 20 minutes. The top's mutants (twelve tiles simulated as RTL)
 are the longest part. The flow part places on two threads, so its placement
 can differ from a local build on eight.
 
@@ -144,8 +144,9 @@ utilization, SLVT share, clock insertion and skew, pass-through cycles, flat
 timing, the tile's Liberty against flat timing, the IR split, the four-state
 reset runs and the scan shift through every chain), and writes one verdict a
 line to `build/signoff/summary.txt`. It takes hours and runs outside CI.
-The top's detailed route runs on 14 threads (`TOP_ROUTE_THREADS`), every
-other stage on `THREADS` (8 unless given).
+The detailed routes of the top (`TOP_ROUTE_THREADS`) and of the tile's route
+and ECO stages (`TILE_ROUTE_THREADS`) run on 14 threads, every other stage on
+`THREADS` (8 unless given).
 
 ## Layout of the repository
 
