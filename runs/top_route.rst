@@ -761,3 +761,47 @@ insertion, skew           538.4 ps, 80.3 ps    367.0 ps, 58.7 ps
 The top's share of the insertion to the tile pins fell from 330 to 356 ps
 (run 24) to 291.5 to 316.9 ps, still above the plan's 245 ps, and the tile
 pins are matched to 25.4 ps against the plan's 15 ps.
+
+The project's own checks on run 28's final netlists, in sta sessions of one
+level and corner each, with the tile's netlist and parasitics from its whole
+sign-off run (run 27) and the top's from the flow's final stage. The sessions
+were started by hand with the commands of ``mk/checks.mk``, not through
+make:
+
+==============  ======  ======================================================================
+Check           Result  Figures
+==============  ======  ======================================================================
+cells           pass    702,523 placed cells at all levels, 2.155 times the estimate (reported, not bounded)
+slvt            pass    4.46% of the tile's cells, 8.40% of the top's own, 4.68% at all levels
+clocks          pass    through the top, over all 85,551 clk registers: 520.6 ps and 83.4 ps at SS, 354.1 ps and 55.6 ps at FF; the tile alone 239.3 ps and 46.9 ps at SS
+flat timing     pass    setup +17.0 ps at SS, hold +1.4 ps at FF (+30.5 ps at SS); no loaded driver without parasitics
+liberty match   fail    3,250 of 7,356 boundary figures off by more than 10 ps at SS, up to 41.4 ps; 2,398 at FF, up to 25.9 ps
+==============  ======  ======================================================================
+
+The views' parasitics closed the flat skew and hold misses of run 25. The
+flat worst setup path runs inside ``u_tile_r0_c0`` (+9.1 ps in the tile's
+own sign-off, which clocks its inputs and outputs from the port budgets),
+and the flat worst hold path ends at a scan lock-up latch of the top, as the
+flow's report does. The flat sessions' 2,618 unannotated drivers (168 in each tile, 602 in the
+top) are the clock trees' dummy loads and the top's unread inputs, none with
+a load.
+
+The Liberty check's misses are systematic, by port and kind (SS):
+
+===========================  ===================  ==============================
+Tile ports                   Figure               Model minus flat
+===========================  ===================  ==============================
+``sector_in``                setup required       +36.3 to +41.4 ps
+``cons_in_data``             setup required       +8.3 to +38.5 ps
+``jet_in_data``              setup required       +11.9 to +17.2 ps
+every input                  hold required        -24.2 to +4.1 ps
+every output                 early arrival        +5.5 to +11.3 ps
+every output                 late arrival         -4.2 to -0.5 ps
+===========================  ===================  ==============================
+
+The model is thus optimistic at every input, by more on ports with long
+paths inside the tile, and its early output arrivals are late, while its late
+output arrivals agree. That pattern follows the on-chip-variation derates
+(5%) more than the wires: the early derate of the capture clock and the data
+appears not to be taken into the model's arcs. This was reasoned from the
+figures and has not been tested.

@@ -9,7 +9,7 @@ the jets into one output stream.
 
 ![The routed tile](runs/lrj_tile_routed.png)
 
-The routed tile drawn from its GDS by `flow/picture.py` (run 19 of the table
+The routed tile drawn from its GDS by `flow/picture.py` (run 27 of the table
 of runs): M2 grey, M3 green, M4 yellow, M5 blue and M6 red, each over the
 layer below. The long M6 runs along the south edge carry the pass-through
 band, and the M5 and M6 straps of the power grid cross the whole block.
@@ -31,7 +31,7 @@ and the tile's Liberty differs from flat timing at its boundary by up to
 
 ![The routed top](runs/lrj_top_routed.png)
 
-The routed top drawn from its GDS by `flow/picture.py` (run 25): the west
+The routed top drawn from its GDS by `flow/picture.py` (run 28): the west
 column with the framer, the sequencer and the register block on the left,
 the twelve tiles in two rows of six, and the east column on the right. M7
 (violet) runs north and south over everything, and M6 (red) covers the tiles.
@@ -45,16 +45,16 @@ the twelve tiles in two rows of six, and the east column on the right. M7
 | Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 27 | met |
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs | met |
 | Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench | met |
-| Cells per tile | about 26,000 (estimate) | 47,264 synthesized, 55,301 placed at K = 12 | run 19, tile sign-off | open, K = 12 is the lowest allowed |
-| Top's own cells | about 14,000 (estimate) | 29,233 synthesized, 38,952 placed in the final database | runs 1 and 24, own check (`cells`) | open, FIFOs sized for the worst-case event |
-| Cells placed in all | about 326,000 (estimate) | 702,564 (12 x 55,301 + 38,952), 2.155 times the estimate | runs 19 and 24, own check (`cells`) | open |
+| Cells per tile | about 26,000 (estimate) | 47,264 synthesized, 55,304 placed at K = 12 | run 27, tile sign-off; own check (`cells`) | open, K = 12 is the lowest allowed |
+| Top's own cells | about 14,000 (estimate) | 29,233 synthesized, 38,875 placed in the final database | runs 1 and 28, own check (`cells`) | open, FIFOs sized for the worst-case event |
+| Cells placed in all | about 326,000 (estimate) | 702,523 (12 x 55,304 + 38,875), 2.155 times the estimate | runs 27 and 28, own check (`cells`) | open |
 | Tile utilization | 52% | 52.19% | run 27, own check | met |
-| SLVT share | at most 35% | 4.42% of the tile's cells, 8.41% of the top's own, 4.64% at all levels | runs 19 and 24, own check (`slvt`) | met |
+| SLVT share | at most 35% | 4.46% of the tile's cells, 8.40% of the top's own, 4.68% at all levels | runs 27 and 28, own check (`slvt`) | met |
 | Tile clock insertion and skew | 350 ps, 80 ps | 220.5 ps, 60.2 ps at SS | run 27, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
-| Clock insertion and skew through the top | 595 ps, 100 ps | flat over all 85,551 clk registers: 562.1 ps and 124.6 ps at SS; over the top's own registers and the tiles' model, 532.6 ps and 75.4 ps | run 25, own check (`clocks`); run 24, `flow/lrj_top/clock_report.tcl` | skew missed |
+| Clock insertion and skew through the top | 595 ps, 100 ps | flat over all 85,551 clk registers: 520.6 ps and 83.4 ps at SS, 354.1 ps and 55.6 ps at FF; over the top's own registers and the tiles' model, 538.4 ps and 80.3 ps at SS | run 28, own check (`clocks`) and `flow/lrj_top/clock_report.tcl` | met |
 | Static IR drop | 1% tile, 2% top | 0.30% at the tile, 1.49% at the top (VDD), 1.76% in all | run 19 and run 25, sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
 | One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist | run 27, pass-through check | met at the tile |
-| Tile Liberty against flat timing | within 10 ps | 6,949 of 7,356 boundary figures off by more than 10 ps at SS, up to 174.5 ps | run 25, own check (`liberty_match`) | missed, cause not found |
+| Tile Liberty against flat timing | within 10 ps | 3,250 of 7,356 boundary figures off by more than 10 ps at SS, up to 41.4 ps (model optimistic at the inputs); 2,398 at FF, up to 25.9 ps | run 28, own check (`liberty_match`) | missed, cause not found |
 
 Open items of the sign-off command, and the misses of the project's own
 checks, stand in `signoff/pending`.
@@ -85,36 +85,46 @@ Known weaknesses:
   routing).
 - The top's column trees are deeper than a tile pin's branch, so every tile
   pin is delayed alike until the tiles' window meets the west column. On the
-  routed top (run 24) the top's share of the insertion to the tile pins is
-  330 to 356 ps at SS, above the plan's 245 ps, and the tile pins are
-  matched to 25.3 ps, against the plan's 15 ps; the insertion through the
-  top is 532.6 ps and the skew 75.4 ps, within 595 ps and 100 ps.
+  routed top (run 28) the top's share of the insertion to the tile pins is
+  291.5 to 316.9 ps at SS, above the plan's 245 ps, and the tile pins are
+  matched to 25.4 ps, against the plan's 15 ps; the insertion through the
+  top is 520.6 ps and the skew 83.4 ps over every register (flat), within
+  595 ps and 100 ps.
 - The framer's FIFOs make the west column wire-bound: about 53 um of wire
   per um2 at 45% utilization, against 19.5 in the tile, a third of it scan
   hops between flops of one FIFO word, which lie in different bit slices.
   With the column at 24% and the chains ordered for short hops (run 23) the
   top's global-route wire fell from 986,642 to 761,448 um. The top's
-  detailed route still takes 3 h 35 min on fourteen threads (36 h 37 min of
-  processor time, 31 GB) for 661,050 um of wire (run 24, run record Top
-  clock trunk and routing). The tile's abstract, which obstructs its own edge
+  detailed route takes 2 h 0 min on fourteen threads (19 h 52 min of
+  processor time, 31.4 GB) for 660,782 um of wire (run 28; 3 h 35 min on an
+  earlier machine, run 24). The tile's abstract, which obstructs its own edge
   pins on M4 and M5, was shown not to be the cause.
-- The top's M8 and M9 supply straps are 1.6 um wide with 0.8 um between the
-  VDD and VSS strap of a pair. The kit's deck asks for 1 um next to an edge
-  of 1 um or longer (M8.S.8, M9.S.8), so each pair is a marker of those
-  rules. The sign-off command counts them among the rules that stock blocks
-  break, and does not judge them; they were read from a probe of the deck on
-  run 23's layout. The power stage should draw the pair at least 1 um apart
-  when the top is next built from that stage.
-- Hold at FF on the routed top is +1.4 ps by the flow's extraction, at the
-  input of a scan lock-up latch (run 24), a thin margin.
-- Flat timing of the routed top, with every tile's netlist and parasitics,
-  misses hold by 7.0 ps at FF, from the west column's last consumer-stream
-  register into the first register of a tile, and finds 124.6 ps of clock
-  skew over all registers at SS (run 25). The sign-off command, which times
-  the tiles by their Liberty views, finds hold +0.3 ps. Those views differ
-  from flat timing at the tile's boundary by up to 174.5 ps at SS, and the
-  cause has not been found, so the top's timing rests on views that the
-  project's own check does not confirm.
+- The top's M8 and M9 supply strap pairs are drawn 1.2 um apart since run
+  26, above the 1 um that the kit's deck asks next to a long edge (M8.S.8,
+  M9.S.8). The sign-off command does not judge those rules; the gap was read
+  from a probe of the power stage, not from a run of the deck.
+- Hold at FF on the routed top is +1.4 ps, by the flow's extraction and in
+  flat timing alike, at the input of a scan lock-up latch (run 28), a thin
+  margin.
+- The tile's Liberty views are optimistic at the tile's inputs against flat
+  timing with every tile's netlist and parasitics: setup required times up
+  to 41.4 ps later and hold required times up to 24.2 ps earlier at SS, and
+  early output arrivals up to 11.3 ps late (run 28). The sign-off command
+  times the top's tiles by those views; timed so in the project's own model
+  session, the top has setup +29.9 ps at SS, against +17.0 ps flat. Flat timing, the project's own check, passes (setup
+  +17.0 ps at SS, hold +1.4 ps at FF). The cause is not found; the
+  on-chip-variation derates in the timing model's arcs are the first suspect.
+- The Liberty check reads the boundary figures with clock reconvergence
+  pessimism removal off in both sessions, since the timer's pin slack
+  properties took a larger credit than the worst path through the pin did
+  (run record Top clock trunk and routing). That leaves out the credit of the
+  common clock path ahead of each tile's clock pin, which is the same in the
+  flat and the model sessions.
+- `make signoff` has not been run from a clean checkout to its end. Its parts
+  were run one by one on the same committed files (runs 27 and 28 and their
+  own checks); on this machine they add up to about 7 hours (tile 2 h, top
+  2 h 34 min, the two whole sign-off runs, the own checks and the top's scan
+  shift), near the length of one working session.
 
 ## Using the repository
 
