@@ -805,3 +805,24 @@ output arrivals agree. That pattern follows the on-chip-variation derates
 (5%) more than the wires: the early derate of the capture clock and the data
 appears not to be taken into the model's arcs. This was reasoned from the
 figures and has not been tested.
+
+A probe on the tile alone (its netlist and parasitics from run 27's whole
+sign-off run, SS, the tile's constraints, reconvergence removal off) read the
+setup required time at two input leaves with the constraints' 5% derates and
+with the derates set to 1, against the views' setup arcs (required time =
+1,111 ps less the arc less the 33 ps of setup uncertainty, from the clock
+pin's arrival):
+
+=====================  ===========  ===========  ==========
+Input leaf, fall       derated      no derate    SS view
+=====================  ===========  ===========  ==========
+``sector_in[0]``       548.8 ps     594.7 ps     573.2 ps
+``jet_in_data[0]``     1,147.6 ps   1,165.0 ps   1,143.5 ps
+=====================  ===========  ===========  ==========
+
+The view is 24.4 ps optimistic at ``sector_in[0]`` and 4.1 ps pessimistic at
+``jet_in_data[0]`` against the tile alone, while against the flat top both
+ports' views are optimistic (by 36 to 41 ps and 12 to 17 ps). The derates
+alone therefore do not explain the misses, and the clock's arrival and slew
+at each tile's clock pin in the flat top, which the views take as ideal,
+have not been compared yet.
