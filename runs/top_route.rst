@@ -804,7 +804,7 @@ paths inside the tile, and its early output arrivals are late, while its late
 output arrivals agree. That pattern follows the on-chip-variation derates
 (5%) more than the wires: the early derate of the capture clock and the data
 appears not to be taken into the model's arcs. This was reasoned from the
-figures and has not been tested.
+figures; the probe below found that the derates alone do not explain it.
 
 A probe on the tile alone (its netlist and parasitics from run 27's whole
 sign-off run, SS, the tile's constraints, reconvergence removal off) read the
