@@ -148,17 +148,18 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 # A driver without parasitics matters only where it has a load; the clock
 # tree's dummy loads and the top's unread inputs drive nothing. A driver is a
 # cell pin or an input port; a port is no pin of its own net.
+# A top-level port's net bears the port's name.
 proc driver_has_loads {name} {
   set driver [get_pins -quiet $name]
-  set own 1
-  if {$driver eq ""} {
-    set driver [get_ports -quiet $name]
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+    set own 1
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
     set own 0
-  }
-  if {$driver eq ""} {
+  } else {
     error "unannotated driver $name is neither a pin nor a port"
   }
-  set net [get_nets -quiet -of_objects $driver]
   return [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > $own}]
 }
 set listed 0
