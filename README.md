@@ -14,20 +14,20 @@ of runs): M2 grey, M3 green, M4 yellow, M5 blue and M6 red, each over the
 layer below. The long M6 runs along the south edge carry the pass-through
 band, and the M5 and M6 straps of the power grid cross the whole block.
 
-Both levels pass the sign-off command. The tile's whole run gave SIGNOFF
-PASS with 28 checks passed on the database rebuilt from the committed files
-(run 19, run record Tile clock tree and routing). The top is routed to its
-end with no marker, through its ECO stage, fill and GDS, and its whole run
-gave SIGNOFF PASS with 29 checks passed (run 25, run record Top clock trunk
-and routing): setup +33.9 ps at SS, hold +0.3 ps at FF, static IR drop
-1.49%, no DRC marker outside the stock rules. Three of the project's own
-checks still miss on the routed top, so the design is not yet ready to hand
-on: flat timing across the hierarchy misses hold by 7.0 ps at FF, the clock
-skew over every register through the top is 124.6 ps at SS against 100 ps,
-and the tile's Liberty differs from flat timing at its boundary by up to
-174.5 ps (`signoff/pending`). The RTL is frozen at commit
-74d77ad, with the tile's outline at 163.728 x 89.640 um and the top's at
-1,147.824 x 186.84 um (specification, section RTL freeze).
+Both levels pass the sign-off command, on layouts rebuilt by make from the
+committed files. The tile's whole run gave SIGNOFF PASS with 27 checks
+passed (run 27, run record Tile clock tree and routing): setup +9.1 ps at
+SS, hold +14.4 ps at FF. The top is routed to its end with no marker,
+through its ECO stage, fill and GDS, and its whole run gave SIGNOFF PASS
+with 29 checks passed (run 28, run record Top clock trunk and routing):
+setup +29.9 ps at SS, hold +1.4 ps at FF, static IR drop 1.52%, no DRC
+marker outside the stock rules. The project's own checks pass on the routed
+top, flat timing across the hierarchy and the clock through the top among
+them, except one: the tile's Liberty views differ from flat timing at the
+tile's boundary by up to 41.4 ps at SS, optimistic at the inputs
+(`signoff/pending`), so they are not yet fit to hand on. The RTL is frozen
+at commit 74d77ad, with the tile's outline at 163.728 x 89.640 um and the
+top's at 1,147.824 x 186.84 um (specification, section RTL freeze).
 
 ![The routed top](runs/lrj_top_routed.png)
 
@@ -41,7 +41,7 @@ the twelve tiles in two rows of six, and the east column on the right. M7
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Clock frequency, tile | 900 MHz at SS with 5% OCV | setup +9.1 ps at SS, hold +14.4 ps at FF, both modes | run 27, tile sign-off | met |
-| Clock frequency, top | 900 MHz at SS with 5% OCV | setup +33.9 ps at SS, hold +0.3 ps at FF by the sign-off command (tiles by their Liberty); flat, hold -7.0 ps at FF | run 25, top sign-off; own check (`flat_timing`) | met by the sign-off command, missed flat |
+| Clock frequency, top | 900 MHz at SS with 5% OCV | setup +29.9 ps at SS, hold +1.4 ps at FF by the sign-off command (tiles by their Liberty); flat, setup +17.0 ps at SS and hold +1.4 ps at FF | run 28, top sign-off; own check (`flat_timing`) | met |
 | Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 27 | met |
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs | met |
 | Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench | met |
@@ -52,7 +52,7 @@ the twelve tiles in two rows of six, and the east column on the right. M7
 | SLVT share | at most 35% | 4.46% of the tile's cells, 8.40% of the top's own, 4.68% at all levels | runs 27 and 28, own check (`slvt`) | met |
 | Tile clock insertion and skew | 350 ps, 80 ps | 220.5 ps, 60.2 ps at SS | run 27, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
 | Clock insertion and skew through the top | 595 ps, 100 ps | flat over all 85,551 clk registers: 520.6 ps and 83.4 ps at SS, 354.1 ps and 55.6 ps at FF; over the top's own registers and the tiles' model, 538.4 ps and 80.3 ps at SS | run 28, own check (`clocks`) and `flow/lrj_top/clock_report.tcl` | met |
-| Static IR drop | 1% tile, 2% top | 0.30% at the tile, 1.49% at the top (VDD), 1.76% in all | run 19 and run 25, sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
+| Static IR drop | 1% tile, 2% top | 0.27% at the tile, 1.52% at the top (VDD), 1.78% in all | run 27 and run 28, sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
 | One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist | run 27, pass-through check | met at the tile |
 | Tile Liberty against flat timing | within 10 ps | 3,250 of 7,356 boundary figures off by more than 10 ps at SS, up to 41.4 ps (model optimistic at the inputs); 2,398 at FF, up to 25.9 ps | run 28, own check (`liberty_match`) | missed, cause not found |
 
@@ -101,8 +101,10 @@ Known weaknesses:
   pins on M4 and M5, was shown not to be the cause.
 - The top's M8 and M9 supply strap pairs are drawn 1.2 um apart since run
   26, above the 1 um that the kit's deck asks next to a long edge (M8.S.8,
-  M9.S.8). The sign-off command does not judge those rules; the gap was read
-  from a probe of the power stage, not from a run of the deck.
+  M9.S.8). The sign-off command counts those rules among the stock ones and
+  does not judge them; its run on run 28 listed no marker of them in the 437
+  windows that it checked (16 stock rules with markers, against 18 on run
+  25), and the rest of the die was not checked.
 - Hold at FF on the routed top is +1.4 ps, by the flow's extraction and in
   flat timing alike, at the input of a scan lock-up latch (run 28), a thin
   margin.
