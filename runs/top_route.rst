@@ -776,6 +776,9 @@ slvt            pass    4.46% of the tile's cells, 8.40% of the top's own, 4.68%
 clocks          pass    through the top, over all 85,551 clk registers: 520.6 ps and 83.4 ps at SS, 354.1 ps and 55.6 ps at FF; the tile alone 239.3 ps and 46.9 ps at SS
 flat timing     pass    setup +17.0 ps at SS, hold +1.4 ps at FF (+30.5 ps at SS); no loaded driver without parasitics
 liberty match   fail    3,250 of 7,356 boundary figures off by more than 10 ps at SS, up to 41.4 ps; 2,398 at FF, up to 25.9 ps
+reset (top)     pass    four-state run of the final netlists
+scan shift      pass    17 chains, 85,626 flops, on run 28's final netlists
+ir split        pass    tile 0.26% (VDD) and 0.27% (VSS), top 1.52% and 1.29%, in all 1.78% and 1.56%
 ==============  ======  ======================================================================
 
 The views' parasitics closed the flat skew and hold misses of run 25. The
@@ -826,3 +829,12 @@ ports' views are optimistic (by 36 to 41 ps and 12 to 17 ps). The derates
 alone therefore do not explain the misses, and the clock's arrival and slew
 at each tile's clock pin in the flat top, which the views take as ideal,
 have not been compared yet.
+
+The top's whole sign-off run on run 28 (``signoff run signoff/lrj_top.toml
+-j 8 --record``, 46 minutes beside the own checks) gave SIGNOFF PASS with 29
+checks passed, and frozen, antenna, rebuilt, faults and record with nothing
+to judge: setup +29.9 ps at SS and hold +1.4 ps at FF, static IR drop 1.52%
+on VDD, clock skew 72.5 ps over the top's own registers, 110.6 mW, 661,012
+um of wire, and no DRC marker outside the stock rules in 437 windows
+(307,893 markers in 16 stock rules, against 18 rules on run 25; none of them
+M8.S.8 or M9.S.8). Its figures replace run 25's in ``runs/signoff.csv``.
