@@ -126,9 +126,10 @@ Known weaknesses:
   flat and the model sessions.
 - `make signoff` has not been run from a clean checkout to its end. Its parts
   were run one by one on the same committed files (runs 27 and 28 and their
-  own checks); on this machine they add up to about 7 hours (tile 2 h, top
-  2 h 34 min, the two whole sign-off runs, the own checks and the top's scan
-  shift), near the length of one working session.
+  own checks); one after another on this machine they add up to about 6.5
+  hours (tile 2 h, its sign-off run 18 min, top 2 h 34 min, its sign-off run
+  46 min, the own checks about 45 min with the top's scan shift), near the
+  length of one working session.
 
 ## Using the repository
 
