@@ -838,3 +838,18 @@ on VDD, clock skew 72.5 ps over the top's own registers, 110.6 mW, 661,012
 um of wire, and no DRC marker outside the stock rules in 437 windows
 (307,893 markers in 16 stock rules, against 18 rules on run 25; none of them
 M8.S.8 or M9.S.8). Its figures replace run 25's in ``runs/signoff.csv``.
+
+A second probe traced the setup path into ``u_tile_r0_c1/sector_in[0]`` in
+the flat top and in the model session (SS, reconvergence removal off). The
+clock reaches the tile's clock pin within 1.5 ps alike in both. Flat, the
+capture register's clock arrives 200.5 ps after the tile pin (early derate)
+and the data takes 728.4 ps from the input leaf (late derate) with a 16.6 ps
+setup time, which is a setup arc of 546.1 ps; the view's arc is 504.9 ps.
+With the tile alone, the same input's arc came to 483.3 ps without derates
+and 529.2 ps with them, and the view's 504.9 ps fits the late derate taken
+on the capture clock as well as on the data (506.6 ps), where flat timing
+takes the early one on the capture clock. That accounts for about 21 ps (a
+tenth of the tile's clock latency); the remaining 17 ps lies between the
+tile alone and the flat top (the input's slew and the clock pin's slew,
+which the view session sets from the constraints). This is one path, read
+and reasoned by hand; the views have not been changed.

@@ -114,10 +114,11 @@ Known weaknesses:
   early output arrivals up to 11.3 ps late (run 28). The sign-off command
   times the top's tiles by those views; timed so in the project's own model
   session, the top has setup +29.9 ps at SS, against +17.0 ps flat. Flat timing, the project's own check, passes (setup
-  +17.0 ps at SS, hold +1.4 ps at FF). The cause is not found: a
-  probe of the tile alone showed that the on-chip-variation derates do not
-  explain it by themselves, and the clock's arrival and slew at each tile's
-  clock pin in the flat top have not been compared yet.
+  +17.0 ps at SS, hold +1.4 ps at FF). On one traced path the view
+  takes the late derate on the tile's capture clock as on the data (about
+  21 ps of the 41 ps), and the rest lies in the boundary slews that the view
+  session assumes; this is reasoned from one path and the views have not
+  been changed.
 - The Liberty check reads the boundary figures with clock reconvergence
   pessimism removal off in both sessions, since the timer's pin slack
   properties took a larger credit than the worst path through the pin did
