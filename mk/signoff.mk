@@ -36,7 +36,7 @@ summary_line = @printf '%-28s %s\n' "$(1)" "$(2)" >> $(signoff_summary)
 # summary lines
 layout_verdict = BUILD $$($(call passed,layout_$(1)) && echo PASS || echo FAIL)
 signoff_verdict = $$(if [[ -f $(signoff_results)/signoff_$(1).log ]]; then \
-  tail -n 1 $(signoff_results)/signoff_$(1).log | grep -o -x -E 'SIGNOFF [A-Z]+' || echo 'SIGNOFF NO VERDICT'; \
+  tail -n 1 $(signoff_results)/signoff_$(1).log | grep -o -E '^SIGNOFF [A-Z]+' || echo 'SIGNOFF NO VERDICT'; \
   else echo 'SIGNOFF NOT RUN'; fi)
 
 # A check passes on exit status 0 with its own closing verdict in its log.

@@ -853,3 +853,39 @@ tenth of the tile's clock latency); the remaining 17 ps lies between the
 tile alone and the flat top (the input's slew and the clock pin's slew,
 which the view session sets from the constraints). This is one path, read
 and reasoned by hand; the views have not been changed.
+
+``make signoff`` on the built layouts
+-------------------------------------
+
+``make signoff THREADS=12`` was then run on runs 27 and 28 as built. It wrote
+the tile's views again (their inputs' stamp had changed; the files came out
+byte-identical), streamed the top's GDS again, ran both whole sign-off runs
+and every own check, in 1 h 31 min. The flat and tile timing sessions that
+make found up to date were those run by hand above, on the same files. Its
+summary (``build/signoff/summary.txt``)::
+
+    layout lrj_tile              BUILD PASS
+    layout lrj_top               BUILD PASS
+    signoff lrj_tile.full        SIGNOFF NO VERDICT
+    signoff lrj_top.full         SIGNOFF NO VERDICT
+    check cells                  CHECK PASS
+    check utilization            CHECK PASS
+    check slvt                   CHECK PASS
+    check clocks                 CHECK PASS
+    check passthrough            CHECK PASS
+    check flat-timing            CHECK PASS
+    check liberty-match          CHECK FAIL
+    check ir-split               CHECK PASS
+    check reset-tile             CHECK PASS
+    check reset-top              CHECK PASS
+    check scan-shift-tile        CHECK PASS
+    check scan-shift-top         CHECK PASS
+
+Both sign-off runs ended with SIGNOFF PASS (the tile with 28 checks passed,
+the top with 30, record among them, against the figures recorded above),
+but the summary's reading of their last line wanted the line to be only
+``SIGNOFF`` and a word, while the command writes the level and its counts
+after them, so it wrote NO VERDICT and the target failed. The reading now
+takes the line's first two words; tried on both logs it gives SIGNOFF PASS,
+and NO VERDICT on an empty log and on a line of another form. The target has
+not been run again with it.
