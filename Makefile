@@ -92,7 +92,7 @@ build/%/place.odb: build/%/stamps/place
 # tile abstract and timing models for the top, one session per corner
 block_views_lrj_top := build/lrj_tile/views/lrj_tile.lef build/lrj_tile/views/lrj_tile_ss.lib build/lrj_tile/views/lrj_tile_ff.lib
 
-build/lrj_tile/stamps/views: build/lrj_tile/place.odb flow/views.tcl constraints/lrj_tile.func.sdc $(session) FORCE
+build/lrj_tile/stamps/views: build/lrj_tile/place.odb flow/views.tcl flow/views_liberty.py constraints/lrj_tile.func.sdc $(session) FORCE
 	$(stamp)
 
 build/lrj_tile/views/lrj_tile.lef: build/lrj_tile/stamps/views
@@ -102,6 +102,7 @@ build/lrj_tile/views/lrj_tile.lef: build/lrj_tile/stamps/views
 build/lrj_tile/views/lrj_tile_%.lib: build/lrj_tile/stamps/views
 	mkdir -p $(@D)
 	BLOCK=lrj_tile VIEW=$* $(OPENROAD) flow/views.tcl > build/lrj_tile/logs/views_$*.log 2>&1
+	$(PYTHON) flow/views_liberty.py build/lrj_tile/views/raw/lrj_tile_$*.lib build/lrj_tile/views/raw/lrj_tile_$*.boundary.tsv $@ >> build/lrj_tile/logs/views_$*.log 2>&1
 
 # cells per unit of the tile, a report only
 units: build/lrj_tile/synth/units.rpt

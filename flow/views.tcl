@@ -5,18 +5,15 @@ if {$view ne "lef"} {
 }
 source [file dirname [info script]]/common/session.tcl
 
-# write_timing_model would count the clock port's driving cell into every
-# arc, so the constraints are read with set_driving_cell passing over clock
-# ports.
+# The views take boundary slews, not driving cells. write_timing_model counts
+# a driving cell's delay into the arcs: the clock port's into every arc, and a
+# data port's into that port's setup and hold figures, while at the top that
+# delay is the top's own. The constraints are therefore read with
+# set_driving_cell passing over every port, and each port gets a transition
+# below.
 set clock_ports {clk}
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ni $::clock_ports} { lappend ports $port }
-  }
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
+proc set_driving_cell {args} {}
 
 set ::clock_tree_built 1
 open_stage final/final
@@ -51,4 +48,89 @@ foreach line [split $annotation "\n"] {
   incr dangling
 }
 puts "parasitics: $dangling unannotated drivers, each without a load"
-write_timing_model -library_name ${block}_$view -cell_name $block $build_dir/views/${block}_$view.lib
+# Boundary slews at the tile's pins in the top, as the top's routed layout
+# (run 28) gives them through the tile's views: clock pins 17.9 to 20.9 ps at
+# SS, 14.0 to 16.0 at TT and 12.3 to 13.7 at FF (the medians are taken); data
+# inputs mostly 5 to 20 ps, and up to 150 ps at SS on the first column's
+# consolidation inputs, which come from the top's own registers. The setup and
+# hold figures are therefore tables over the data pin's transition.
+set clock_slew [dict get {ss 20 tt 15 ff 13} $view]
+set data_slews {5 10 20 40 80 160}
+set data_slew_default 15
+
+# data inputs: all but the clock and those that the mode holds constant
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni $clock_ports && [sta::pin_sim_logic_value [sta::get_port_pin $port]] eq "X"} {
+    lappend data_inputs $port
+  }
+}
+set_input_transition $clock_slew [get_ports $clock_ports]
+set_input_transition $data_slew_default $data_inputs
+
+file mkdir $build_dir/views/raw
+write_timing_model -library_name ${block}_$view -cell_name $block $build_dir/views/raw/${block}_$view.lib
+
+# write_timing_model times the model without the constraints' derates (its
+# setup and hold figures equalled those of a session with derates of 1.0 to
+# 0.01 ps at SS), while flat timing
+# derates the tile's cells and wires as it does the top's. At the top the
+# derates scale the model's delay arcs again, so those stand; its setup and
+# hold figures are checks, which no delay derate reaches, and are therefore
+# timed again here with the derates on: late data against the early capture
+# clock for setup, and early data against the late clock for hold, as in flat
+# timing. The clock uncertainty is the top's, so it is taken out here.
+# Each figure is read from an input's slack with that input arriving at the
+# clock edge: setup = period - setup slack, hold = -(hold slack).
+set period [get_property [get_clocks clk] period]
+set_clock_uncertainty 0 [get_clocks clk]
+foreach port $data_inputs {
+  set_input_delay 0 -clock clk $port
+}
+proc slack_figure {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return none
+  }
+  return $value
+}
+set figures [open $build_dir/views/raw/${block}_$view.boundary.tsv w]
+puts $figures "# kind\tport\tdata slew (ps)\tsetup rise\thold rise\tsetup fall\thold fall (ps), or output arrivals late rise, early rise, late fall, early fall (ps)"
+puts $figures "slews\t[join $data_slews ,]"
+foreach slew $data_slews {
+  set_input_transition $slew $data_inputs
+  foreach port $data_inputs {
+    set pin [sta::get_port_pin $port]
+    set row {}
+    foreach edge {rise fall} {
+      set setup [slack_figure $pin slack_max_$edge]
+      set hold [slack_figure $pin slack_min_$edge]
+      lappend row [expr {$setup eq "none" ? "none" : $period - $setup}]
+      lappend row [expr {$hold eq "none" ? "none" : -$hold}]
+    }
+    puts $figures "check\t[get_full_name $port]\t$slew\t[join $row \t]"
+  }
+}
+
+# Each clock-to-output arc has one table for early and late paths alike, and
+# write_timing_model gives it the late delay. The early one is shorter (the
+# kit's pin capacitances have a smaller early value), by up to about 12 ps at
+# SS, so a view with the late delay gives early arrivals that late at the top,
+# and one with the early delay late arrivals that early. The arrivals at each
+# output are written here without derates, as in the model, and the Liberty
+# step takes their mean, which leaves each off by half the difference.
+set_input_transition $data_slew_default $data_inputs
+set_timing_derate -early 1.0 -cell_delay -net_delay
+set_timing_derate -late 1.0 -cell_delay -net_delay
+foreach port [all_outputs] {
+  set pin [sta::get_port_pin $port]
+  set row {}
+  foreach edge {rise fall} {
+    foreach bound {max min} {
+      lappend row [slack_figure $pin arrival_${bound}_$edge]
+    }
+  }
+  puts $figures "output\t[get_full_name $port]\t\t[join $row \t]"
+}
+close $figures
