@@ -74,13 +74,13 @@ write_timing_model -library_name ${block}_$view -cell_name $block $build_dir/vie
 
 # write_timing_model times the model without the constraints' derates (its
 # setup and hold figures equalled those of a session with derates of 1.0 to
-# 0.01 ps at SS), while flat timing
-# derates the tile's cells and wires as it does the top's. At the top the
-# derates scale the model's delay arcs again, so those stand; its setup and
-# hold figures are checks, which no delay derate reaches, and are therefore
-# timed again here with the derates on: late data against the early capture
-# clock for setup, and early data against the late clock for hold, as in flat
-# timing. The clock uncertainty is the top's, so it is taken out here.
+# 0.01 ps at SS), while flat timing derates the tile's cells and wires as it
+# does the top's. At the top the derates scale the model's delay arcs again,
+# so those stand; its setup and hold figures are checks, which no delay
+# derate reaches, and are therefore timed again here with the derates on:
+# late data against the early capture clock for setup, and early data against
+# the late clock for hold, as in flat timing. The clock uncertainty is the
+# top's, so it is taken out here.
 # Each figure is read from an input's slack with that input arriving at the
 # clock edge: setup = period - setup slack, hold = -(hold slack).
 set period [get_property [get_clocks clk] period]

@@ -81,8 +81,11 @@ foreach {kind delay} {setup max hold min} {
 # comparison, since a path into or out of a tile leaves the common clock path
 # ahead of the tile's clock pin in both.
 # In the flat design an output is read at its driver inside the tile and an
-# input at its loads inside the tile, which leaves out only the short wire
-# between the port and its port buffer.
+# input at its loads inside the tile, which leaves out the wire between the
+# port and its port buffer. For outputs that wire took 0.5 to 6.5 ps (mean
+# 3.6 ps) at SS without derates, timed in the routed tile of run 27 alone with
+# a load of 3 fF at each output: the model's output arrivals, read at the
+# pin, are later than the flat ones by about that much.
 if {$level ne "tile"} {
   set sta_crpr_enabled 0
   set boundary [open $report_dir/boundary.tsv w]
