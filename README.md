@@ -19,19 +19,20 @@ committed files. The tile's whole run gave SIGNOFF PASS with 27 checks
 passed (run 27, run record Tile clock tree and routing): setup +9.1 ps at
 SS, hold +14.4 ps at FF. The top is routed to its end with no marker,
 through its ECO stage, fill and GDS, and its whole run gave SIGNOFF PASS
-with 29 checks passed (run 28, run record Top clock trunk and routing):
-setup +29.9 ps at SS, hold +1.4 ps at FF, static IR drop 1.52%, no DRC
+with 29 checks passed (run 29, run record Top clock trunk and routing):
+setup +32.1 ps at SS, hold +2.5 ps at FF, static IR drop 1.52%, no DRC
 marker outside the stock rules. The project's own checks pass on the routed
 top, flat timing across the hierarchy and the clock through the top among
-them, except one: the tile's Liberty views differ from flat timing at the
-tile's boundary by up to 41.4 ps at SS, optimistic at the inputs
-(`signoff/pending`), so they are not yet fit to hand on. The RTL is frozen
+them, except one: the tile's Liberty views, now written with the derates in
+their setup and hold figures, lie within 1.9 ps of flat timing at the
+tile's inputs, but two early output arrivals at SS are 10.12 ps off, above
+the 10 ps bound (`signoff/pending`). The RTL is frozen
 at commit 74d77ad, with the tile's outline at 163.728 x 89.640 um and the
 top's at 1,147.824 x 186.84 um (specification, section RTL freeze).
 
 ![The routed top](runs/lrj_top_routed.png)
 
-The routed top drawn from its GDS by `flow/picture.py` (run 28): the west
+The routed top drawn from its GDS by `flow/picture.py` (run 29): the west
 column with the framer, the sequencer and the register block on the left,
 the twelve tiles in two rows of six, and the east column on the right. M7
 (violet) runs north and south over everything, and M6 (red) covers the tiles.
@@ -41,7 +42,7 @@ the twelve tiles in two rows of six, and the east column on the right. M7
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Clock frequency, tile | 900 MHz at SS with 5% OCV | setup +9.1 ps at SS, hold +14.4 ps at FF, both modes | run 27, tile sign-off | met |
-| Clock frequency, top | 900 MHz at SS with 5% OCV | setup +29.9 ps at SS, hold +1.4 ps at FF by the sign-off command (tiles by their Liberty); flat, setup +17.0 ps at SS and hold +1.4 ps at FF | run 28, top sign-off; own check (`flat_timing`) | met |
+| Clock frequency, top | 900 MHz at SS with 5% OCV | setup +32.1 ps at SS, hold +2.5 ps at FF by the sign-off command (tiles by their Liberty); flat, setup +17.0 ps at SS and hold +2.5 ps at FF | run 29, top sign-off; own check (`flat_timing`) | met |
 | Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 27 | met |
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs | met |
 | Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench | met |
@@ -54,7 +55,7 @@ the twelve tiles in two rows of six, and the east column on the right. M7
 | Clock insertion and skew through the top | 595 ps, 100 ps | flat over all 85,551 clk registers: 520.6 ps and 83.4 ps at SS, 354.1 ps and 55.6 ps at FF; over the top's own registers and the tiles' model, 538.4 ps and 80.3 ps at SS | run 28, own check (`clocks`) and `flow/lrj_top/clock_report.tcl` | met |
 | Static IR drop | 1% tile, 2% top | 0.27% at the tile, 1.52% at the top (VDD), 1.78% in all | run 27 and run 28, sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
 | One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist | run 27, pass-through check | met at the tile |
-| Tile Liberty against flat timing | within 10 ps | 3,250 of 7,356 boundary figures off by more than 10 ps at SS, up to 41.4 ps (model optimistic at the inputs); 2,398 at FF, up to 25.9 ps | run 28, own check (`liberty_match`) | missed, cause not found |
+| Tile Liberty against flat timing | within 10 ps | 2 of 7,356 boundary figures off by more than 10 ps at SS, up to 10.12 ps (early arrivals at two tiles' `rst_out_n`); none at FF, worst 6.14 ps; inputs within 1.9 ps | run 29, own check (`liberty_match`) | missed by 0.12 ps |
 
 Open items of the sign-off command, and the misses of the project's own
 checks, stand in `signoff/pending`.
@@ -85,7 +86,7 @@ Known weaknesses:
   routing).
 - The top's column trees are deeper than a tile pin's branch, so every tile
   pin is delayed alike until the tiles' window meets the west column. On the
-  routed top (run 28) the top's share of the insertion to the tile pins is
+  routed top (runs 28 and 29) the top's share of the insertion to the tile pins is
   291.5 to 316.9 ps at SS, above the plan's 245 ps, and the tile pins are
   matched to 25.4 ps, against the plan's 15 ps; the insertion through the
   top is 520.6 ps and the skew 83.4 ps over every register (flat), within
@@ -95,9 +96,9 @@ Known weaknesses:
   hops between flops of one FIFO word, which lie in different bit slices.
   With the column at 24% and the chains ordered for short hops (run 23) the
   top's global-route wire fell from 986,642 to 761,448 um. The top's
-  detailed route takes 2 h 0 min on fourteen threads (19 h 52 min of
-  processor time, 31.4 GB) for 660,782 um of wire (run 28; 3 h 35 min on an
-  earlier machine, run 24). The tile's abstract, which obstructs its own edge
+  detailed route takes 1 h 47 min on fourteen threads (15 h 37 min of
+  processor time, peak 30.4 GB) for 660,794 um of wire (run 29; 2 h 0 min in
+  run 28, 3 h 35 min on an earlier machine in run 24). The tile's abstract, which obstructs its own edge
   pins on M4 and M5, was shown not to be the cause.
 - The top's M8 and M9 supply strap pairs are drawn 1.2 um apart since run
   26, above the 1 um that the kit's deck asks next to a long edge (M8.S.8,
@@ -105,20 +106,24 @@ Known weaknesses:
   does not judge them; its run on run 28 listed no marker of them in the 437
   windows that it checked (16 stock rules with markers, against 18 on run
   25), and the rest of the die was not checked.
-- Hold at FF on the routed top is +1.4 ps, by the flow's extraction and in
-  flat timing alike, at the input of a scan lock-up latch (run 28), a thin
-  margin.
-- The tile's Liberty views are optimistic at the tile's inputs against flat
-  timing with every tile's netlist and parasitics: setup required times up
-  to 41.4 ps later and hold required times up to 24.2 ps earlier at SS, and
-  early output arrivals up to 11.3 ps late (run 28). The sign-off command
-  times the top's tiles by those views; timed so in the project's own model
-  session, the top has setup +29.9 ps at SS, against +17.0 ps flat. Flat timing, the project's own check, passes (setup
-  +17.0 ps at SS, hold +1.4 ps at FF). On one traced path the view
-  takes the late derate on the tile's capture clock as on the data (about
-  21 ps of the 41 ps), and the rest lies in the boundary slews that the view
-  session assumes; this is reasoned from one path and the views have not
-  been changed.
+- Hold at FF on the routed top is +2.5 ps by the flow's extraction, the
+  sign-off command and flat timing alike (run 29), a thin margin.
+- The tile's Liberty views hold one clock-to-output table for early and late
+  paths, while the tile's early delays are up to about 12 ps below its late
+  ones at SS (the kit's pin capacitances are smaller early). The views take
+  the mean, so at the top the early output arrivals come 6.4 to 10.1 ps late
+  and the late ones 0.8 to 5.6 ps early at SS (run 29): optimistic for hold
+  and setup alike on paths out of a tile. Flat timing, the project's own
+  check, times those paths with every tile's netlist and passes (setup
+  +17.0 ps at SS, hold +2.5 ps at FF). The views' setup and hold figures are
+  timed with the derates in the view session and are tables over the data
+  pin's transition; the clock slew at the tile pins is set per corner from
+  the top's routed layout of run 28 (run record Top clock trunk and
+  routing).
+- The Liberty check reads a flat output at its port buffer and the model at
+  the tile's pin. The wire between the two took 0.5 to 6.5 ps at SS in the
+  tile alone, so the check reads the model's output arrivals later than
+  they are against flat timing at the pin, by about that much.
 - The Liberty check reads the boundary figures with clock reconvergence
   pessimism removal off in both sessions, since the timer's pin slack
   properties took a larger credit than the worst path through the pin did
