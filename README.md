@@ -47,13 +47,13 @@ the twelve tiles in two rows of six, and the east column on the right. M7
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs | met |
 | Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench | met |
 | Cells per tile | about 26,000 (estimate) | 47,264 synthesized, 55,304 placed at K = 12 | run 27, tile sign-off; own check (`cells`) | open, K = 12 is the lowest allowed |
-| Top's own cells | about 14,000 (estimate) | 29,233 synthesized, 38,875 placed in the final database | runs 1 and 28, own check (`cells`) | open, FIFOs sized for the worst-case event |
-| Cells placed in all | about 326,000 (estimate) | 702,523 (12 x 55,304 + 38,875), 2.155 times the estimate | runs 27 and 28, own check (`cells`) | open |
+| Top's own cells | about 14,000 (estimate) | 29,233 synthesized, 38,876 placed in the final database | runs 1 and 29, own check (`cells`) | open, FIFOs sized for the worst-case event |
+| Cells placed in all | about 326,000 (estimate) | 702,524 (12 x 55,304 + 38,876), 2.155 times the estimate | runs 27 and 29, own check (`cells`) | open |
 | Tile utilization | 52% | 52.19% | run 27, own check | met |
-| SLVT share | at most 35% | 4.46% of the tile's cells, 8.40% of the top's own, 4.68% at all levels | runs 27 and 28, own check (`slvt`) | met |
+| SLVT share | at most 35% | 4.46% of the tile's cells, 8.40% of the top's own, 4.68% at all levels | runs 27 and 29, own check (`slvt`) | met |
 | Tile clock insertion and skew | 350 ps, 80 ps | 220.5 ps, 60.2 ps at SS | run 27, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
-| Clock insertion and skew through the top | 595 ps, 100 ps | flat over all 85,551 clk registers: 520.6 ps and 83.4 ps at SS, 354.1 ps and 55.6 ps at FF; over the top's own registers and the tiles' model, 538.4 ps and 80.3 ps at SS | run 28, own check (`clocks`) and `flow/lrj_top/clock_report.tcl` | met |
-| Static IR drop | 1% tile, 2% top | 0.27% at the tile, 1.52% at the top (VDD), 1.78% in all | run 27 and run 28, sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
+| Clock insertion and skew through the top | 595 ps, 100 ps | flat over all 85,551 clk registers: 520.6 ps and 83.3 ps at SS, 354.1 ps and 55.6 ps at FF; over the top's own registers and the tiles' model, 543.3 ps and 80.3 ps at SS | run 29, own check (`clocks`) and `flow/lrj_top/clock_report.tcl` | met |
+| Static IR drop | 1% tile, 2% top | 0.27% at the tile, 1.52% at the top (VDD), 1.78% in all | run 27 and run 29, sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
 | One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist | run 27, pass-through check | met at the tile |
 | Tile Liberty against flat timing | within 10 ps | 2 of 7,356 boundary figures off by more than 10 ps at SS, up to 10.12 ps (early arrivals at two tiles' `rst_out_n`); none at FF, worst 6.14 ps; inputs within 1.9 ps | run 29, own check (`liberty_match`) | missed by 0.12 ps |
 
@@ -89,7 +89,7 @@ Known weaknesses:
   routed top (runs 28 and 29) the top's share of the insertion to the tile pins is
   291.5 to 316.9 ps at SS, above the plan's 245 ps, and the tile pins are
   matched to 25.4 ps, against the plan's 15 ps; the insertion through the
-  top is 520.6 ps and the skew 83.4 ps over every register (flat), within
+  top is 520.6 ps and the skew 83.3 ps over every register (flat, run 29), within
   595 ps and 100 ps.
 - The framer's FIFOs make the west column wire-bound: about 53 um of wire
   per um2 at 45% utilization, against 19.5 in the tile, a third of it scan
