@@ -131,13 +131,13 @@ Known weaknesses:
   common clock path ahead of each tile's clock pin, which is the same in the
   flat and the model sessions.
 - `make signoff` has not been run from a clean checkout to its end. Run on
-  the built layouts of runs 27 and 28, it passed every step but the Liberty
-  check, and its summary misread the two SIGNOFF PASS lines as no verdict,
-  which is now corrected and not yet run again (run record Top clock trunk
+  the built layouts of runs 27 and 29 (`make signoff THREADS=12`, about
+  1 h 45 min), it rebuilt nothing, both sign-off runs gave SIGNOFF PASS, and
+  every own check passed but the Liberty check (run record Top clock trunk
   and routing). Its parts were run one by one on the same committed files;
-  one after another on this machine they add up to about 6.5
-  hours (tile 2 h, its sign-off run 18 min, top 2 h 34 min, its sign-off run
-  46 min, the own checks about 45 min with the top's scan shift), near the
+  one after another on this machine they add up to about 6.5 hours (tile
+  2 h, its sign-off run 18 min, top 2 h 20 min, its sign-off run 40 to
+  60 min, the own checks about 1 h with the top's scan shift), near the
   length of one working session.
 
 ## Using the repository
