@@ -1,6 +1,10 @@
 # whole sign-off of both levels and the project's own checks
 signoff_results := build/signoff/results
 signoff_summary := build/signoff/summary.txt
+# Threads of the two sign-off runs. They read the layouts and change none, so
+# they may use more threads than the build stages, whose count is pinned so
+# that a build repeats.
+SIGNOFF_THREADS ?= $(THREADS)
 
 layout_lrj_tile := build/lrj_tile/final/final.gds build/lrj_tile/final/final.v \
   build/lrj_tile/views/lrj_tile.lef $(foreach corner,ss tt ff,build/lrj_tile/views/lrj_tile_$(corner).lib)
@@ -50,10 +54,10 @@ signoff:
 	mkdir -p $(signoff_results)
 
 	$(call record,$(MAKE) $(layout_lrj_tile),layout_lrj_tile) || true
-	$(call passed,layout_lrj_tile) && $(call record,signoff run signoff/lrj_tile.toml -j $(THREADS) --out build/signoff/lrj_tile.full,signoff_lrj_tile) || true
+	$(call passed,layout_lrj_tile) && $(call record,signoff run signoff/lrj_tile.toml -j $(SIGNOFF_THREADS) --out build/signoff/lrj_tile.full,signoff_lrj_tile) || true
 
 	$(call record,$(MAKE) $(layout_lrj_top),layout_lrj_top) || true
-	$(call passed,layout_lrj_top) && $(call record,signoff run signoff/lrj_top.toml -j $(THREADS) --out build/signoff/lrj_top.full,signoff_lrj_top) || true
+	$(call passed,layout_lrj_top) && $(call record,signoff run signoff/lrj_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/lrj_top.full,signoff_lrj_top) || true
 
 	$(foreach check,$(own_checks),$(call all_built,$(call needs,$(check))) $(call record,$(MAKE) check-$(check),check-$(check)) || true$(newline))
 
