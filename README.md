@@ -69,7 +69,15 @@ Known weaknesses:
   always drops, so it changes no output. Survivor 91 makes one tile send up to
   seven extra band words, which the output stage also drops. Only the timing
   of later words changes, and the specification gives the top's output timing
-  as a budget alone, so no check written from it sees this.
+  as a budget alone, so no check written from it sees this. A top bench check
+  of each row's jet stream where it leaves the last tile (at most four jets a
+  tile and event, the summary last, jets sent equal to jets found less jets
+  dropped, and every word equal to the model's) failed on both mutants when
+  they were applied by hand to the RTL, and passed all twelve runs on the
+  real RTL. It cannot stand in the top bench: the sign-off command's design
+  check fails a bench that reaches inside the design (`bench/inside`), and
+  its mutant runs simulate the flattened netlist, in which no tile remains.
+  The tile bench checks each tile's jet words against the model.
 - Five tile mutants of a second draw survive. Each was reasoned to change no
   output, but the sign-off command's proof did not settle them
   (run record Tile bench findings on the first RTL).
