@@ -1,0 +1,62 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff THREADS=8 SIGNOFF_THREADS=14`` was run on a new machine, in a
+new checkout of commit 9a804d1 whose build folder was empty. Every stage of
+both levels ran from the committed files: synthesis, scan, floorplan, power
+grid, placement, clock tree, global and detailed routing, the ECO stages,
+fill, GDS and the tile's views, then the sign-off command whole at the tile
+and at the top, then the project's own checks. The machine ran only this
+build.
+
+An earlier run of the same command, in a clone of commit befbfd7 outside the
+project's folder, was lost with its machine before its top sign-off was
+read. Its tile sign-off had passed (setup +5.9 ps at SS, hold +13.8 ps at
+FF), and its top had routed with no marker. Its reports are gone, so no
+figure of it is used below.
+
+Tile (run 30)
+-------------
+
+Stage times, from the stage databases' times::
+
+    synthesis to place    3 minutes
+    clock tree            2 minutes
+    global route          3 minutes   933 hold buffers
+    detailed route        27 minutes  12,991 markers after the first pass, 0 after the sixth
+    ECO                   34 minutes  two sessions; the first stopped on DRT-1231
+    final and views       4 minutes
+    sign-off command      8 minutes   14 threads
+
+Synthesis gave run 27's cell count (47,264 cells). The first
+ECO session stopped in detailed routing with DRT-1231 (no access point) on
+the SI pin of ``u_dist_array.g_candidate[4].u_gate.enable$_SDFF_PN0_``, a
+different pin from run 27's; the stage added that pin's net to the nets it
+routes again (252 in all), and the second session reached 0 markers after
+seven passes in 17 minutes.
+
+The tile's whole sign-off run gave SIGNOFF PASS with 28 checks passed, the
+lock and record among them, and frozen, macros, antenna, rebuilt, levels and
+faults with nothing to judge. Its record check passed against
+``runs/signoff.csv``, which keeps run 27's figures.
+
+=====================================  ==============  ==============
+Figure (sign-off command)              Run 27          Run 30
+=====================================  ==============  ==============
+Setup WNS, SS                          +9.1 ps         +3.6 ps
+Hold WNS, FF                           +14.4 ps        +12.9 ps
+Placed cells                           55,304          55,338
+Cell area                              7,564.9 um2     7,567.0 um2
+Utilization                            52.19%          52.20%
+Wire                                   286,105 um      285,800 um
+Clock insertion, skew (SS)             220.5, 60.2 ps  220.9, 59.5 ps
+Static IR drop                         0.27%           0.27%
+DRC markers outside the stock rules    0               0
+Mutants caught (control)               not kept        100% (95%)
+=====================================  ==============  ==============
+
+Runs 27 and 30 built the tile's layout from the same RTL, constraints and
+flow stages (only the views stage changed between them), at the same thread
+counts on two machines, and end 5.5 ps apart in setup slack. Run
+27's databases went with its machine, so the stage at which the two builds
+first part was not traced.
