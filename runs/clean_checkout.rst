@@ -60,3 +60,38 @@ flow stages (only the views stage changed between them), at the same thread
 counts on two machines, and end 5.5 ps apart in setup slack. Run
 27's databases went with its machine, so the stage at which the two builds
 first part was not traced.
+
+Top (run 31)
+------------
+
+The top's build began when the tile's sign-off run ended. Stage times::
+
+    synthesis to place    4 minutes
+    clock tree            6 minutes   186 hold buffers
+    global route          9 minutes   setup +49.9 ps SS; 178 hold buffers
+    detailed route        1 h 47 min  14 threads, 16 h 43 min of processor time, peak 32.2 GB;
+                                      22,653 markers after the first pass, 0 at the end
+    ECO, final and GDS    5 minutes   1,590 abutment wires
+    sign-off command      34 minutes  14 threads
+
+The final database has +30.7 ps of setup at SS and +0.9 ps of hold at FF by
+the flow's extraction. The top's whole sign-off run gave SIGNOFF PASS with
+30 checks passed, the lock, levels and record among them, and frozen,
+antenna, rebuilt and faults with nothing to judge.
+
+=====================================  ==============  ==============
+Figure (sign-off command)              Run 29          Run 31
+=====================================  ==============  ==============
+Setup WNS, SS                          +32.1 ps        +30.7 ps
+Hold WNS, FF                           +2.5 ps         +0.9 ps
+Placed cells, the top's own            38,876          38,873
+Cell area                              8,896.5 um2     8,896.3 um2
+Wire                                   661,023 um      661,060 um
+Static IR drop                         1.52%           1.52%
+DRC markers outside the stock rules    0               0
+Power                                  110.7 mW        110.6 mW
+Mutants caught (control)               96.7% (95%)     96.7% (95%)
+=====================================  ==============  ==============
+
+The worst hold path at FF, +0.9 ps in the flow's report, ends at the D pin
+of the lock-up latch ``scan_lockup_6``; it is thinner than run 29's +2.5 ps.
