@@ -7,13 +7,15 @@ both levels ran from the committed files: synthesis, scan, floorplan, power
 grid, placement, clock tree, global and detailed routing, the ECO stages,
 fill, GDS and the tile's views, then the sign-off command whole at the tile
 and at the top, then the project's own checks. The machine ran only this
-build.
+build. It took 5 h 1 min from its start to the summary (largest
+process 32.9 GB by GNU time), and ended with exit status 2, from
+the summary's one miss.
 
 An earlier run of the same command, in a clone of commit befbfd7 outside the
 project's folder, was lost with its machine before its top sign-off was
 read. Its tile sign-off had passed (setup +5.9 ps at SS, hold +13.8 ps at
-FF), and its top had routed with no marker. Its reports are gone, so no
-figure of it is used below.
+FF), and its top had routed with no marker. Its reports are gone, and the
+tables below use none of its figures.
 
 Tile (run 30)
 -------------
@@ -95,3 +97,55 @@ Mutants caught (control)               96.7% (95%)     96.7% (95%)
 
 The worst hold path at FF, +0.9 ps in the flow's report, ends at the D pin
 of the lock-up latch ``scan_lockup_6``; it is thinner than run 29's +2.5 ps.
+
+The project's own checks
+------------------------
+
+``make signoff`` then ran the project's own checks on the two final
+databases and netlists. Each line below is the check's own figure from its
+log under ``build/signoff/results``.
+
+==================  ========  ====================================================================
+Check               Verdict   Figures (run 30 tile, run 31 top)
+==================  ========  ====================================================================
+cells               pass      55,338 a tile, 38,873 the top's own, 702,929 in all (2.156 times the estimate)
+utilization         pass      52.20% of the tile's core
+slvt                pass      4.42% of the tile's cells, 8.40% of the top's own, 4.64% at all levels
+clocks              pass      flat over 85,551 registers: 520.0 ps and 82.3 ps at SS, 354.1 ps and 55.3 ps at FF
+passthrough         pass      151 outputs, no miss
+flat-timing         pass      setup +20.1 ps at SS, hold +0.9 ps at FF (+30.9 ps at SS)
+liberty-match       FAIL      1 of 7,356 figures at SS off by more than 10 ps: 10.08 ps, the early
+                              arrival at ``u_tile_r1_c5/jet_out_data[1]``; none at FF (worst 6.19 ps)
+ir-split            pass      VDD 0.249% tile, 1.523% top, 1.772% in all; VSS 0.272%, 1.289%, 1.561%
+reset-tile          pass      no control output unknown after reset
+reset-top           pass      no control output unknown after reset
+scan-shift-tile     pass      8 chains, 5,873 flops
+scan-shift-top      pass      17 chains, 85,626 flops
+==================  ========  ====================================================================
+
+At the boundary the model's inputs lie within 1.9 ps of flat timing at both
+corners. Its early output arrivals come 6.3 to 10.1 ps after the flat ones
+at SS and its late ones 0.6 to 5.7 ps before them, as in run 29 (2 misses,
+10.12 ps, there); the pending list gives the cause.
+
+``build/signoff/summary.txt`` read::
+
+    layout lrj_tile              BUILD PASS
+    layout lrj_top               BUILD PASS
+    signoff lrj_tile.full        SIGNOFF PASS
+    signoff lrj_top.full         SIGNOFF PASS
+    check cells                  CHECK PASS
+    check utilization            CHECK PASS
+    check slvt                   CHECK PASS
+    check clocks                 CHECK PASS
+    check passthrough            CHECK PASS
+    check flat-timing            CHECK PASS
+    check liberty-match          CHECK FAIL
+    check ir-split               CHECK PASS
+    check reset-tile             CHECK PASS
+    check reset-top              CHECK PASS
+    check scan-shift-tile        CHECK PASS
+    check scan-shift-top         CHECK PASS
+
+``runs/signoff.csv`` keeps the figures of runs 27 and 29, against which both
+record checks passed; it was not rewritten from runs 30 and 31.
