@@ -14,19 +14,19 @@ of runs): M2 grey, M3 green, M4 yellow, M5 blue and M6 red, each over the
 layer below. The long M6 runs along the south edge carry the pass-through
 band, and the M5 and M6 straps of the power grid cross the whole block.
 
-Both levels pass the sign-off command, on layouts rebuilt by make from the
-committed files. The tile's whole run gave SIGNOFF PASS with 27 checks
-passed (run 27, run record Tile clock tree and routing): setup +9.1 ps at
-SS, hold +14.4 ps at FF. The top is routed to its end with no marker,
-through its ECO stage, fill and GDS, and its whole run gave SIGNOFF PASS
-with 29 checks passed (run 29, run record Top clock trunk and routing):
-setup +32.1 ps at SS, hold +2.5 ps at FF, static IR drop 1.52%, no DRC
-marker outside the stock rules. The project's own checks pass on the routed
-top, flat timing across the hierarchy and the clock through the top among
-them, except one: the tile's Liberty views, now written with the derates in
-their setup and hold figures, lie within 1.9 ps of flat timing at the
-tile's inputs, but two early output arrivals at SS are 10.12 ps off, above
-the 10 ps bound (`signoff/pending`). The RTL is frozen
+Both levels pass the sign-off command, on layouts that `make signoff`
+rebuilt from an empty build folder in a new checkout on a new machine (runs
+30 and 31, run record Sign-off from a clean checkout; 5 h 1 min in all). The tile's
+whole run gave SIGNOFF PASS with 28 checks passed: setup +3.6 ps at SS,
+hold +12.9 ps at FF. The top is routed to its end with no marker, through
+its ECO stage, fill and GDS, and its whole run gave SIGNOFF PASS with 30
+checks passed: setup +30.7 ps at SS, hold +0.9 ps at FF, static IR drop
+1.52%, no DRC marker outside the stock rules. The project's own checks pass
+on the routed top, flat timing across the hierarchy and the clock through
+the top among them, except one, so `make signoff` ends in a miss: the
+tile's Liberty views lie within
+1.9 ps of flat timing at the tile's inputs, but one early output arrival at
+SS is 10.08 ps off, above the 10 ps bound (`signoff/pending`). The RTL is frozen
 at commit 74d77ad, with the tile's outline at 163.728 x 89.640 um and the
 top's at 1,147.824 x 186.84 um (specification, section RTL freeze).
 
@@ -41,21 +41,21 @@ the twelve tiles in two rows of six, and the east column on the right. M7
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock frequency, tile | 900 MHz at SS with 5% OCV | setup +9.1 ps at SS, hold +14.4 ps at FF, both modes | run 27, tile sign-off | met |
-| Clock frequency, top | 900 MHz at SS with 5% OCV | setup +32.1 ps at SS, hold +2.5 ps at FF by the sign-off command (tiles by their Liberty); flat, setup +17.0 ps at SS and hold +2.5 ps at FF | run 29, top sign-off; own check (`flat_timing`) | met |
-| Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 27 | met |
+| Clock frequency, tile | 900 MHz at SS with 5% OCV | setup +3.6 ps at SS, hold +12.9 ps at FF, both modes | run 30, tile sign-off | met |
+| Clock frequency, top | 900 MHz at SS with 5% OCV | setup +30.7 ps at SS, hold +0.9 ps at FF by the sign-off command (tiles by their Liberty); flat, setup +20.1 ps at SS and hold +0.9 ps at FF | run 31, top sign-off; own check (`flat_timing`) | met |
+| Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 30 | met |
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs | met |
 | Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench | met |
-| Cells per tile | about 26,000 (estimate) | 47,264 synthesized, 55,304 placed at K = 12 | run 27, tile sign-off; own check (`cells`) | open, K = 12 is the lowest allowed |
-| Top's own cells | about 14,000 (estimate) | 29,233 synthesized, 38,876 placed in the final database | runs 1 and 29, own check (`cells`) | open, FIFOs sized for the worst-case event |
-| Cells placed in all | about 326,000 (estimate) | 702,524 (12 x 55,304 + 38,876), 2.155 times the estimate | runs 27 and 29, own check (`cells`) | open |
-| Tile utilization | 52% | 52.19% | run 27, own check | met |
-| SLVT share | at most 35% | 4.46% of the tile's cells, 8.40% of the top's own, 4.68% at all levels | runs 27 and 29, own check (`slvt`) | met |
-| Tile clock insertion and skew | 350 ps, 80 ps | 220.5 ps, 60.2 ps at SS | run 27, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
-| Clock insertion and skew through the top | 595 ps, 100 ps | flat over all 85,551 clk registers: 520.6 ps and 83.3 ps at SS, 354.1 ps and 55.6 ps at FF; over the top's own registers and the tiles' model, 543.3 ps and 80.3 ps at SS | run 29, own check (`clocks`) and `flow/lrj_top/clock_report.tcl` | met |
-| Static IR drop | 1% tile, 2% top | 0.27% at the tile, 1.52% at the top (VDD), 1.78% in all | run 27 and run 29, sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
-| One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist | run 27, pass-through check | met at the tile |
-| Tile Liberty against flat timing | within 10 ps | 2 of 7,356 boundary figures off by more than 10 ps at SS, up to 10.12 ps (early arrivals at two tiles' `rst_out_n`); none at FF, worst 6.14 ps; inputs within 1.9 ps | run 29, own check (`liberty_match`) | missed by 0.12 ps |
+| Cells per tile | about 26,000 (estimate) | 47,264 synthesized, 55,338 placed at K = 12 | run 30, tile sign-off; own check (`cells`) | open, K = 12 is the lowest allowed |
+| Top's own cells | about 14,000 (estimate) | 29,359 synthesized, 38,873 placed in the final database | run 31, top sign-off; own check (`cells`) | open, FIFOs sized for the worst-case event |
+| Cells placed in all | about 326,000 (estimate) | 702,929 (12 x 55,338 + 38,873), 2.156 times the estimate | runs 30 and 31, own check (`cells`) | open |
+| Tile utilization | 52% | 52.20% | run 30, own check | met |
+| SLVT share | at most 35% | 4.42% of the tile's cells, 8.40% of the top's own, 4.64% at all levels | runs 30 and 31, own check (`slvt`) | met |
+| Tile clock insertion and skew | 350 ps, 80 ps | 220.9 ps, 59.5 ps at SS | run 30, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
+| Clock insertion and skew through the top | 595 ps, 100 ps | flat over all 85,551 clk registers: 520.0 ps and 82.3 ps at SS, 354.1 ps and 55.3 ps at FF | run 31, own check (`clocks`) | met |
+| Static IR drop | 1% tile, 2% top | 0.27% at the tile, 1.52% at the top (VDD), 1.77% in all | runs 30 and 31, sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
+| One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist (151 outputs, no miss) | run 30, pass-through check | met at the tile |
+| Tile Liberty against flat timing | within 10 ps | 1 of 7,356 boundary figures off by more than 10 ps at SS, 10.08 ps (the early arrival at `u_tile_r1_c5/jet_out_data[1]`); none at FF, worst 6.19 ps; inputs within 1.9 ps | run 31, own check (`liberty_match`) | missed by 0.08 ps |
 
 Open items of the sign-off command, and the misses of the project's own
 checks, stand in `signoff/pending`.
@@ -114,16 +114,17 @@ Known weaknesses:
   does not judge them; its run on run 28 listed no marker of them in the 437
   windows that it checked (16 stock rules with markers, against 18 on run
   25), and the rest of the die was not checked.
-- Hold at FF on the routed top is +2.5 ps by the flow's extraction, the
-  sign-off command and flat timing alike (run 29), a thin margin.
+- Hold at FF on the routed top is +0.9 ps by the flow's extraction, the
+  sign-off command and flat timing alike (run 31; +2.5 ps in run 29), a
+  thin margin, at the D pin of the lock-up latch `scan_lockup_6`.
 - The tile's Liberty views hold one clock-to-output table for early and late
   paths, while the tile's early delays are up to about 12 ps below its late
   ones at SS (the kit's pin capacitances are smaller early). The views take
-  the mean, so at the top the early output arrivals come 6.4 to 10.1 ps late
-  and the late ones 0.8 to 5.6 ps early at SS (run 29): optimistic for hold
+  the mean, so at the top the early output arrivals come 6.3 to 10.1 ps late
+  and the late ones 0.6 to 5.7 ps early at SS (run 31): optimistic for hold
   and setup alike on paths out of a tile. Flat timing, the project's own
   check, times those paths with every tile's netlist and passes (setup
-  +17.0 ps at SS, hold +2.5 ps at FF). The views' setup and hold figures are
+  +20.1 ps at SS, hold +0.9 ps at FF). The views' setup and hold figures are
   timed with the derates in the view session and are tables over the data
   pin's transition; the clock slew at the tile pins is set per corner from
   the top's routed layout of run 28 (run record Top clock trunk and
@@ -138,15 +139,16 @@ Known weaknesses:
   (run record Top clock trunk and routing). That leaves out the credit of the
   common clock path ahead of each tile's clock pin, which is the same in the
   flat and the model sessions.
-- `make signoff` has not been run from a clean checkout to its end. Run on
-  the built layouts of runs 27 and 29 (`make signoff THREADS=12`, about
-  1 h 45 min), it rebuilt nothing, both sign-off runs gave SIGNOFF PASS, and
-  every own check passed but the Liberty check (run record Top clock trunk
-  and routing). Its parts were run one by one on the same committed files;
-  one after another on this machine they add up to about 6.5 hours (tile
-  2 h, its sign-off run 18 min, top 2 h 20 min, its sign-off run 40 to
-  60 min, the own checks about 1 h with the top's scan shift), near the
-  length of one working session.
+- `make signoff THREADS=8 SIGNOFF_THREADS=14`, run in a new checkout on a
+  new machine with an empty build folder, rebuilt both levels to GDS, ran
+  the sign-off command whole at each and then the own checks, in 5 h 1 min
+  (runs 30 and 31, run record Sign-off from a clean checkout). Both
+  sign-off runs gave SIGNOFF PASS, and every own check passed but the
+  Liberty check. The tile of that run ends 5.5 ps of setup below run 27's,
+  built from the same layout stages at the same thread counts on another
+  machine, so a rebuild on another machine repeats a level's figures only
+  to within a few picoseconds. An earlier run of the same command was lost
+  with its machine before its top sign-off run was read.
 
 ## Using the repository
 
