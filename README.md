@@ -164,8 +164,9 @@ The test command, which CI (`.ci/run`) runs:
 It runs the model test, the four-state reset simulations, the benches with
 coverage and mutants at both levels, the tile's flow through global
 placement, the early sign-off of both levels and the floorplan check, in
-three parts side by side on 8 cores. It took 21.0 minutes in a fresh clone
-of commit ede59b3, over the aim of 20 minutes. The top's mutants (twelve tiles simulated as RTL)
+three parts side by side on 8 cores. It took 16.8 minutes (`.ci/run`,
+1,006 s) in a fresh clone of commit 23b34ed, within the aim of 20 minutes;
+21.0 minutes at commit ede59b3 on an earlier machine. The top's mutants (twelve tiles simulated as RTL)
 are the longest part. The flow part places on two threads, so its placement
 can differ from a local build on eight.
 
