@@ -28,3 +28,7 @@ max = 22
 [[goal]]
 figure = "bench_event_period_cycles"
 max = 405
+
+[[goal]]
+figure = "die_area_um2"
+max = 14677

@@ -71,3 +71,7 @@ max = 405
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 450
+
+[[goal]]
+figure = "die_area_um2"
+max = 214460
