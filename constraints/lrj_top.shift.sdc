@@ -12,6 +12,16 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
+# The tile's Liberty gives each clock-to-output arc one table, the late delay,
+# while flat timing takes the early delays through the tile with the kit's
+# smaller early pin capacitances, up to 3.9% shorter (the routed tile of run
+# 30 at SS, 3.6% at TT and 3.4% at FF). The
+# model's early derate is therefore 0.91, which keeps every early arrival out
+# of a tile at or before flat timing's. In a flat analysis the tiles are
+# hierarchical instances, which OpenSTA derates only through their leaf cells,
+# so there the line changes nothing.
+set_timing_derate -early 0.91 -cell_delay [get_cells u_tile_r*_c*]
+
 # shift mode: every flop takes SI and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 

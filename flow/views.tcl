@@ -114,12 +114,12 @@ foreach slew $data_slews {
 }
 
 # Each clock-to-output arc has one table for early and late paths alike, and
-# write_timing_model gives it the late delay. The early one is shorter (the
-# kit's pin capacitances have a smaller early value), by up to about 12 ps at
-# SS, so a view with the late delay gives early arrivals that late at the top,
-# and one with the early delay late arrivals that early. The arrivals at each
+# write_timing_model gives it the late delay. The early delay is shorter,
+# because the kit's pin capacitances have a smaller early value, so the top's
+# constraints give the model an early derate of its own. The arrivals at each
 # output are written here without derates, as in the model, and the Liberty
-# step takes their mean, which leaves each off by half the difference.
+# step reports the smallest ratio of early to late delay, which bounds that
+# derate.
 set_input_transition $data_slew_default $data_inputs
 set_timing_derate -early 1.0 -cell_delay -net_delay
 set_timing_derate -late 1.0 -cell_delay -net_delay

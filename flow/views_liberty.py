@@ -5,8 +5,10 @@
 # - each setup and hold check of a data input becomes a table over the data
 #   pin's transition, with the derated figures of that session in place of the
 #   model's underated scalars;
-# - each clock-to-output delay table is moved from the late delay to the mean
-#   of the late and early delays at the session's load.
+# - each clock-to-output delay table keeps the late delay that
+#   write_timing_model gives it, and the smallest ratio of early to late
+#   delay over every output is reported, which bounds the early derate that
+#   the top's constraints put on the model.
 # Stops on anything that it does not expect, so that a view is either whole
 # or not written.
 import re
@@ -16,7 +18,7 @@ CHECK_TEMPLATE = "boundary_check"
 CHECK_COLUMNS = {("setup_rising", "rise"): 0, ("hold_rising", "rise"): 1,
                  ("setup_rising", "fall"): 2, ("hold_rising", "fall"): 3}
 CLOCKED = {"rising_edge", "falling_edge"}
-MAX_OFFSET_PS = 30.0
+MAX_GAP_PS = 60.0
 
 
 def fail(message):
@@ -60,17 +62,16 @@ def read_figures(path):
     return slews, checks, outputs
 
 
-def offsets(outputs):
-    # per output and edge, half the difference between the late and early delay
+def ratios(outputs):
+    # per output and edge, the early delay over the late one
     result = {}
     for port, (late_rise, early_rise, late_fall, early_fall) in outputs.items():
         for edge, late, early in (("rise", late_rise, early_rise), ("fall", late_fall, early_fall)):
             if late is None or early is None:
                 continue
-            half = (late - early) / 2
-            if not -0.5 <= half <= MAX_OFFSET_PS:
+            if not 0.0 < early <= late + 0.5 or late - early > MAX_GAP_PS:
                 fail(f"{port} {edge}: late {late:.2f} ps and early {early:.2f} ps are not a plausible pair")
-            result[(port, edge)] = max(half, 0.0)
+            result[(port, edge)] = (early / late, late - early)
     return result
 
 
@@ -79,7 +80,7 @@ def main():
         fail("usage: views_liberty.py RAW.lib FIGURES.tsv OUT.lib")
     raw, figures_path, out = sys.argv[1:]
     slews, checks, outputs = read_figures(figures_path)
-    shifts = offsets(outputs)
+    pairs = ratios(outputs)
     index = ", ".join(f"{slew:.5f}" for slew in slews)
 
     lines = open(raw).read().split("\n")
@@ -97,7 +98,7 @@ def main():
         if match and not template_written:
             result.append(f'{match.group(1)}comment : "write_timing_model, then flow/views_liberty.py: '
                           f'derated setup and hold tables over the data pin transition, '
-                          f'clock-to-output tables at the mean of late and early";')
+                          f'clock-to-output tables at the late delay";')
             continue
         if not template_written and re.match(r"^\s*lu_table_template\(", line):
             result += ["  lu_table_template(%s) {" % CHECK_TEMPLATE,
@@ -148,14 +149,11 @@ def main():
             result.append(lines[position])
             values_line = lines[position + 1]
             position += 2
-            values_match = re.match(r'^(\s*)values\("([^"]*)"\);$', values_line)
-            if not values_match:
+            if not re.match(r'^\s*values\("[^"]*"\);$', values_line):
                 fail(f"{pin} cell_{edge}: unreadable values line")
-            if (pin, edge) not in shifts:
+            if (pin, edge) not in pairs:
                 fail(f"{pin} cell_{edge}: no late and early arrivals")
-            shift = shifts[(pin, edge)]
-            values = [float(value) - shift for value in values_match.group(2).split(",")]
-            result.append(f'{values_match.group(1)}values("{",".join(f"{value:.5f}" for value in values)}");')
+            result.append(values_line)
             key = (pin, edge)
             if key in patched_outputs:
                 fail(f"{pin} cell_{edge}: a second clocked arc")
@@ -173,11 +171,16 @@ def main():
              f"checks without figures: {sorted(checked_inputs - timed_inputs)[:5]}")
     if len(patched_checks) != 4 * len(checked_inputs):
         fail("an input lacks one of its four checks")
-    if {key[0] for key in patched_outputs} != {key[0] for key in shifts}:
+    if {key[0] for key in patched_outputs} != {key[0] for key in pairs}:
         fail("the clocked outputs of the model and of the figures differ")
     open(out, "w").write("\n".join(result))
     print(f"views_liberty: {len(checked_inputs)} inputs with check tables over {len(slews)} slews, "
-          f"{len(patched_outputs)} clock-to-output tables moved by up to {max(shifts.values()):.2f} ps")
+          f"{len(patched_outputs)} clock-to-output tables at the late delay")
+    ratio, where = min((value[0], key) for key, value in pairs.items())
+    gap, widest = max((value[1], key) for key, value in pairs.items())
+    print(f"views_liberty: early over late delay at least {ratio:.4f} ({where[0]} {where[1]}), "
+          f"so an early derate of at most {0.95 * ratio:.4f} on the model keeps every early arrival at or "
+          f"before flat timing's; widest gap {gap:.2f} ps ({widest[0]} {widest[1]})")
 
 
 main()
