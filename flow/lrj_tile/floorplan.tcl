@@ -74,8 +74,11 @@ odb::dbBox_create $region [ord::microns_to_dbu [expr {$width - $band_register_wi
   [ord::microns_to_dbu $width] [ord::microns_to_dbu [expr {$band_top + 1.0}]]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region band_registers]
-foreach inst [lsort -unique $band_registers] {
-  $group addInst $inst
+# Members go in by name. Sorted as handles, whose text follows memory
+# addresses, their order changed from one machine to the next, and the
+# legalizer then placed the band's registers differently (runs 27 and 30).
+foreach name [lsort -unique [lmap inst $band_registers {$inst getName}]] {
+  $group addInst [$db_block findInst $name]
 }
 
 # scan pins spread over the height, one per chain band

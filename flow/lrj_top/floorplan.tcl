@@ -66,7 +66,12 @@ proc unit_cells {pattern ports} {
       }
     }
   }
-  return [lsort -unique [concat $cells $port_cone [input_cone $pins]]]
+  # by name, since the handles' text follows memory addresses
+  set unique {}
+  foreach inst [concat $cells $port_cone [input_cone $pins]] {
+    dict set unique [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $unique]] {dict get $unique $name}]
 }
 
 proc cell_area {cells} {
