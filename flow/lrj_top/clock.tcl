@@ -3,7 +3,7 @@
 # both levels scale alike between the corners and the top's registers stay
 # aligned with the tiles' registers at SS and FF.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set branch_buffer BUFx12f_ASAP7_75t_SL
+set branch_buffer BUFx16f_ASAP7_75t_SL
 set column_buffer BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_SL
 set clock_root_buffer BUFx12_ASAP7_75t_SL
@@ -58,7 +58,6 @@ proc balance_load {net cell name x y} {
   [$buffer findITerm A] connect $net
   $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   return $buffer
 }
 
@@ -74,12 +73,12 @@ proc balance_load {net cell name x y} {
 # so that every tile pin sees the same cells and the same length of wire.
 # Each buffer of a tile column sits between its two pins.
 #
-# The columns' trees are deeper than a tile's, so their branches leave the
-# root itself and reach the array's edge through two repeaters. Taken from
-# the outer second-level buffer, the west column's flops arrived about 100 ps
-# after the middle of the tiles' window at SS, and every tile pin had to be
-# delayed to match, which took the top's share of the insertion past its
-# budget.
+# The columns' trees are deeper than a tile's, so their branches start at a
+# root of their own beside the trunk's and reach the array's edge through two
+# repeaters. Taken from the outer second-level buffer, the west column's flops
+# arrived about 100 ps after the middle of the tiles' window at SS, and every
+# tile pin had to be delayed to match, which took the top's share of the
+# insertion past its budget (run 31).
 proc build_clock_trunk {} {
   set block [ord::get_db_block]
   set xs {}
@@ -115,12 +114,18 @@ proc build_clock_trunk {} {
     }
   }
 
-  set root [tree_buffer $clock_net [clock_sinks $clock_net] $::trunk_buffer clock_root $middle $y]
+  set column_sinks [concat [dict get $sinks west] [dict get $sinks east]]
+  set column_root [tree_buffer $clock_net $column_sinks $::trunk_buffer clock_root_columns $middle [expr {$y + $::kit_row_height}]]
+  set tile_sinks {}
+  foreach column {0 1 2 3 4 5} {
+    lappend tile_sinks {*}[dict get $sinks $column]
+  }
+  set root [tree_buffer $clock_net $tile_sinks $::trunk_buffer clock_root $middle $y]
   set columns {}
   foreach {side sign outer second inner end} [list west -1 0 1 2 [expr {$array_west - 2.0}] east 1 5 4 3 [expr {$array_east + 2.0}]] {
     # column branch
     set column [dict get $sinks $side]
-    set net [tree_buffer $root $column $::branch_buffer clock_branch_${side}_0 [expr {$middle + $sign * $pitch}] $y]
+    set net [tree_buffer $column_root $column $::branch_buffer clock_branch_${side}_0 [expr {$middle + $sign * $pitch}] $y]
     set net [tree_buffer $net $column $::branch_buffer clock_branch_${side}_1 [expr {$middle + $sign * 2 * $pitch}] $y]
     set net [tree_buffer $net $column $::branch_buffer clock_column_$side $end $y]
     dict set columns $side [list $net $end $y]
