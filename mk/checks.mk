@@ -19,13 +19,13 @@ check-slvt: $(CHECK_TILE_DB) $(CHECK_TOP_DB)
 check-passthrough: $(CHECK_TILE_NETLIST)
 	$(PYTHON) scripts/passthrough.py $<
 
-check-clocks: $(foreach level,tile top,$(foreach corner,ss ff,build/checks/timing/$(level)_$(corner)/summary.txt))
+check-clocks: $(foreach level,tile top model,$(foreach corner,ss ff,build/checks/timing/$(level)_$(corner)/summary.txt))
 	$(PYTHON) scripts/clocks.py
 
 check-flat-timing: build/checks/timing/top_ss/summary.txt build/checks/timing/top_ff/summary.txt
 	$(PYTHON) scripts/flat_timing.py
 
-check-liberty-match: $(foreach level,top model,$(foreach corner,ss ff,build/checks/timing/$(level)_$(corner)/summary.txt))
+check-liberty-match: $(foreach level,top model,$(foreach corner,ss tt ff,build/checks/timing/$(level)_$(corner)/summary.txt))
 	$(PYTHON) scripts/liberty_match.py
 
 check-ir-split:
@@ -52,4 +52,4 @@ build/checks/timing/%/summary.txt: $$(call timing_inputs_$$(call timing_level,$$
 	  TOP_NETLIST=$(call netlist_of,lrj_top,$(call kit_corner,$*)) TOP_SPEF=$(call spef_of,lrj_top,$(call kit_corner,$*)) \
 	  $(STA) scripts/timing_reports.tcl > $(@D)/session.log 2>&1 || { tail -n 5 $(@D)/session.log; exit 1; }
 
-kit_corner = $(if $(filter %_ss,$(1)),SS,FF)
+kit_corner = $(if $(filter %_ss,$(1)),SS,$(if $(filter %_tt,$(1)),TT,FF))

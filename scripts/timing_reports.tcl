@@ -70,22 +70,86 @@ foreach {kind delay} {setup max hold min} {
   dict set worst ${kind}_tns [sta::total_negative_slack -$delay]
 }
 
-# Boundary figures of every tile port. A model pin is read where it stands.
-# They are read from pin properties with clock reconvergence pessimism
-# removal off, in the model and the flat sessions alike. With it on, a pin's
-# slack property took a credit up to 51 ps larger than that of the worst path
-# through the pin, on a few tile inputs of the flat top (probe of run 28's
-# clock-tree database), while with it off the properties equalled the path
-# search's figures; path search at every pin took about 0.7 s a query, some
-# 90 minutes a session. The credit is the same on both sides of the
+# Boundary figures of every tile port, read with clock reconvergence
+# pessimism removal off in the model and the flat sessions alike. With it on,
+# a pin's slack property took a credit up to 51 ps larger than that of the
+# worst path through the pin on a few tile inputs of the flat top (probe of
+# run 28's clock-tree database), while with it off the properties equalled
+# the path search's figures. The credit is the same on both sides of the
 # comparison, since a path into or out of a tile leaves the common clock path
 # ahead of the tile's clock pin in both.
-# In the flat design an output is read at its driver inside the tile and an
-# input at its loads inside the tile, which leaves out the wire between the
-# port and its port buffer. For outputs that wire took 0.5 to 6.5 ps (mean
-# 3.6 ps) at SS without derates, timed in the routed tile of run 27 alone with
-# a load of 3 fF at each output: the model's output arrivals, read at the
-# pin, are later than the flat ones by about that much.
+#
+# Each figure is read at a point that both sessions time alike. A tile pin is
+# a hierarchical pin in the flat session, which the timer does not time, so
+# an output that feeds the top's own cells or ports is read at those loads
+# (late and early arrival), an input that the top's own cells or ports drive
+# at that driver (setup and hold required time), and a hop between two tiles,
+# which has no such point, by its setup and hold slack, read at the driving
+# tile's pin in the model and at its port buffer in the flat design.
+proc pin_edges {pin property} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [figure $pin ${property}_$edge]
+    if {$value ne ""} { lappend values $value }
+  }
+  return $values
+}
+
+proc is_tile {inst_name} {
+  return [regexp {^u_tile_r\d_c\d$} $inst_name]
+}
+
+# a tile's pin seen from outside: the top-level leaf pins and ports on its
+# net that load it or drive it, and the other tiles' pins
+proc outside_points {pin} {
+  set loads {}
+  set drivers {}
+  set tiles {}
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return [list $loads $drivers $tiles]
+  }
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[$other is_top_level_port]} continue
+    if {[is_tile [get_full_name [get_cells -of_objects $other]]]} {
+      if {[get_full_name $other] ne [get_full_name $pin]} { lappend tiles $other }
+    } elseif {[get_property $other direction] eq "output"} {
+      lappend drivers $other
+    } else {
+      lappend loads $other
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "input"} {
+      lappend drivers [sta::get_port_pin $port]
+    } else {
+      lappend loads [sta::get_port_pin $port]
+    }
+  }
+  return [list $loads $drivers $tiles]
+}
+
+# the leaf pin that drives a tile output, in the model session the model's
+# pin and in the flat one the port buffer inside the tile
+proc output_driver {tile port} {
+  global level
+  if {$level eq "model"} {
+    return [get_pins $tile/$port]
+  }
+  set drivers {}
+  foreach leaf [get_pins -quiet -of_objects [get_nets $tile/$port]] {
+    if {[get_property $leaf direction] eq "output"} { lappend drivers $leaf }
+  }
+  if {[llength $drivers] != 1} {
+    error "$tile/$port has [llength $drivers] drivers inside the tile"
+  }
+  return [lindex $drivers 0]
+}
+
+proc extreme {function values} {
+  return [expr {[llength $values] ? [tcl::mathfunc::$function {*}$values] : ""}]
+}
+
 if {$level ne "tile"} {
   set sta_crpr_enabled 0
   set boundary [open $report_dir/boundary.tsv w]
@@ -94,38 +158,38 @@ if {$level ne "tile"} {
       set port [get_property $pin name]
       if {$port in {clk scan_en VDD VSS}} continue
       set direction [get_property $pin direction]
-      if {$level eq "model"} {
-        set leaves [list $pin]
-      } else {
-        set leaves {}
-        foreach leaf [get_pins -quiet -of_objects [get_nets $tile/$port]] {
-          if {[get_property $leaf direction] eq $direction} {
-            lappend leaves $leaf
+      lassign [outside_points $pin] loads drivers tiles
+      if {$direction eq "output" && [llength $loads]} {
+        set late {}
+        set early {}
+        foreach point $loads {
+          lappend late {*}[pin_edges $point arrival_max]
+          lappend early {*}[pin_edges $point arrival_min]
+        }
+        set values [list arrival_late [extreme max $late] arrival_early [extreme min $early]]
+      } elseif {$direction eq "output" && [llength $tiles]} {
+        set driver [output_driver $tile $port]
+        set values [list slack_setup [extreme min [pin_edges $driver slack_max]] \
+          slack_hold [extreme min [pin_edges $driver slack_min]]]
+      } elseif {$direction eq "input" && [llength $drivers]} {
+        set setup {}
+        set hold {}
+        foreach point $drivers {
+          foreach edge {rise fall} {
+            set arrival_late [figure $point arrival_max_$edge]
+            set arrival_early [figure $point arrival_min_$edge]
+            set slack_late [figure $point slack_max_$edge]
+            set slack_early [figure $point slack_min_$edge]
+            if {$arrival_late ne "" && $slack_late ne ""} { lappend setup [expr {$arrival_late + $slack_late}] }
+            if {$arrival_early ne "" && $slack_early ne ""} { lappend hold [expr {$arrival_early - $slack_early}] }
           }
         }
-      }
-      set setup {}
-      set hold {}
-      set late {}
-      set early {}
-      foreach leaf $leaves {
-        foreach edge {rise fall} {
-          set arrival_late [figure $leaf arrival_max_$edge]
-          set arrival_early [figure $leaf arrival_min_$edge]
-          set slack_late [figure $leaf slack_max_$edge]
-          set slack_early [figure $leaf slack_min_$edge]
-          if {$arrival_late ne ""} { lappend late $arrival_late }
-          if {$arrival_early ne ""} { lappend early $arrival_early }
-          if {$arrival_late ne "" && $slack_late ne ""} { lappend setup [expr {$arrival_late + $slack_late}] }
-          if {$arrival_early ne "" && $slack_early ne ""} { lappend hold [expr {$arrival_early - $slack_early}] }
-        }
-      }
-      if {$direction eq "input"} {
-        set values [list required_setup [expr {[llength $setup] ? [tcl::mathfunc::min {*}$setup] : ""}] \
-          required_hold [expr {[llength $hold] ? [tcl::mathfunc::max {*}$hold] : ""}]]
+        set values [list required_setup [extreme min $setup] required_hold [extreme max $hold]]
+      } elseif {$direction eq "input" && [llength $tiles]} {
+        # a hop, read once at its driving tile
+        continue
       } else {
-        set values [list arrival_late [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] : ""}] \
-          arrival_early [expr {[llength $early] ? [tcl::mathfunc::min {*}$early] : ""}]]
+        set values [list unconnected ""]
       }
       foreach {kind value} $values {
         puts $boundary "$tile\t$port\t$direction\t$kind\t$value"
@@ -133,6 +197,16 @@ if {$level ne "tile"} {
     }
   }
   close $boundary
+
+  # arrival at each tile's clock pin, a leaf pin of the model session only
+  if {$level eq "model"} {
+    set pins [open $report_dir/tile_pins.tsv w]
+    puts $pins "source\t[figure $clock_port arrival_min_rise]\t[figure $clock_port arrival_max_rise]"
+    foreach pin [get_pins u_tile_*/clk] {
+      puts $pins "[get_full_name $pin]\t[figure $pin arrival_min_rise]\t[figure $pin arrival_max_rise]"
+    }
+    close $pins
+  }
 }
 
 # slack and annotation, written last so that its presence means the set is whole
