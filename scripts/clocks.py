@@ -1,14 +1,20 @@
 #!/usr/bin/env python3
 # usage: scripts/clocks.py [--reports build/checks/timing]
-# Clock insertion and skew of clk at the tile and through the top, from the
-# register arrivals that timing_reports.tcl writes for each level and corner.
-# Each arrival is taken midway between its early and late figures, which
-# leaves the 5% derate out of both insertion and skew.
+# Clock insertion and skew of clk at the tile and through the top, and the
+# top's share of the insertion to the twelve tile clock pins with their
+# spread, from the arrivals that timing_reports.tcl writes for each level and
+# corner. Each arrival is taken midway between its early and late figures,
+# which leaves the 5% derate out of every figure.
 import argparse
 import os
 import sys
 
 LIMITS = {"tile": (350.0, 80.0), "top": (595.0, 100.0)}
+# the specification's clock budget: the top's share is the whole insertion
+# less the tile's limit, and the tiles' hop constraints take their clock pins
+# as matched to 15 ps
+PIN_SHARE_LIMIT = 595.0 - 350.0
+PIN_SPREAD_LIMIT = 15.0
 
 
 def fail(message):
@@ -67,6 +73,42 @@ for level, (insertion_limit, skew_limit) in LIMITS.items():
         if skew > skew_limit:
             print(f"{level} {corner}: skew {skew:.1f} ps from {earliest_pin} to {latest_pin}, limit {skew_limit:g}")
             failures += 1
+
+for corner in ("ss", "ff"):
+    path = os.path.join(arguments.reports, f"model_{corner}", "tile_pins.tsv")
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    source = None
+    pins = []
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if len(fields) != 3:
+            fail(f"{path}:{number}: unreadable line")
+        try:
+            arrival = (float(fields[1]) + float(fields[2])) / 2
+        except ValueError:
+            fail(f"{path}:{number}: {fields[0]} has no arrival")
+        if fields[0] == "source":
+            source = arrival
+        else:
+            pins.append((arrival, fields[0]))
+    if source is None or len(pins) != 12:
+        fail(f"{path} holds no clock source or not twelve tile clock pins")
+    latest, latest_pin = max(pins)
+    earliest, earliest_pin = min(pins)
+    share = latest - source
+    spread = latest - earliest
+    print(f"FIGURE clock_tile_pin_share_ps_{corner} {share:.1f}")
+    print(f"FIGURE clock_tile_pin_spread_ps_{corner} {spread:.1f}")
+    if share > PIN_SHARE_LIMIT:
+        print(f"{corner}: the top's share {share:.1f} ps at {latest_pin}, budget {PIN_SHARE_LIMIT:g}")
+        failures += 1
+    if spread > PIN_SPREAD_LIMIT:
+        print(f"{corner}: tile clock pins spread {spread:.1f} ps from {earliest_pin} to {latest_pin}, "
+              f"budget {PIN_SPREAD_LIMIT:g}")
+        failures += 1
 
 print("CHECK FAIL" if failures else "CHECK PASS")
 sys.exit(1 if failures else 0)
