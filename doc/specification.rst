@@ -509,6 +509,98 @@ of the tiles further west to pass, and up to 50 cycles for the output stage.
 That is ``144 + 17 K`` cycles, 348 at K = 12 and 416 at K = 16, against the
 limit of 450.
 
+Planned size
+------------
+
+The design is sized at K = 12, the lowest value of the accepted range. The
+tables below give the cells of each unit at that K as ``flow/units.tcl``
+counts them on the frozen RTL (run record Planned size). It maps every
+module on its own with the flow's synthesis settings. The flow's flat
+synthesis of a whole level differs from the sum, because it optimizes across
+the units' boundaries and adds tie cells and port buffers. The rows for the
+whole level give that flat count (runs 1, 30 and 31). The tile's counts from
+the first synthesis (run 1) are given beside those of the frozen RTL.
+
+======================  ======================  ==========  ==========
+Tile unit               Module                  Run 1       Frozen RTL
+======================  ======================  ==========  ==========
+Stream                  ``lrj_tile_stream``     443         443
+Capture                 ``lrj_capture``         4,163       4,144
+Working array           ``lrj_cluster_array``   3,176       3,179
+Distance array          ``lrj_dist_array``      4,110       4,032
+Distance units (12)     ``lrj_dist_unit``       20,232      20,807
+Minimum tree            ``lrj_min_tree``        6,150       6,450
+Merge                   ``lrj_merge``           6,335       8,427
+Step control            ``lrj_step_ctrl``       641         636
+Jet queue               ``lrj_jet_queue``       1,110       1,673
+Clock gates (102)       ``lrj_clock_gate``      not listed  102
+Tile level              ``lrj_tile``            not listed  64
+Sum of the units                                46,360      49,957
+Whole tile, flat                                43,231      47,264
+======================  ======================  ==========  ==========
+
+======================  ======================  ==========
+Top unit                Module                  Frozen RTL
+======================  ======================  ==========
+Framer                  ``lrj_framer``          19,947
+Sequencer               ``lrj_sequencer``       253
+Register block          ``lrj_regs``            1,571
+Output stage            ``lrj_output``          7,132
+Synchronizers (5)       ``lrj_sync``            20
+Clock gates (192)       ``lrj_clock_gate``      192
+Top level               ``lrj_top``             2
+Sum of the units                                29,117
+Whole top, flat                                 29,359
+======================  ======================  ==========
+
+The synthesized counts below are those of the flow's flat synthesis and the
+placed counts those of the final database, in run 30 for the tile and run 31
+for the top. All levels means twelve tiles and the top's own cells.
+
+==========  ========  ===========  =======  =================
+Level       Estimate  Synthesized  Placed   Placed / estimate
+==========  ========  ===========  =======  =================
+Tile        26,000    47,264       55,338   2.128
+Top's own   14,000    29,359       38,873   2.777
+All levels  326,000   596,527      702,929  2.156
+==========  ========  ===========  =======  =================
+
+The requirements estimate about 26,000 cells per tile and 14,000 in the top,
+about 326,000 placed in all. The design places 702,929, which is 2.156 times
+the estimate. Two choices make most of the difference. In the tile, twelve
+distance units work in parallel, one for each column of the working array,
+so that the merged row is compared with every column within the five cycles
+of the step's distance phase. Each unit holds two 11-bit squares, the 21-bit
+conversion to the distance code and an 11 by 11-bit mantissa product, about
+1,730 cells, and the twelve make up 42% of the sum of the tile's units. The
+estimate was made before the arithmetic was fixed bit for bit. In the top,
+the framer has a 64-word FIFO of 80 bits for each row, sized to hold the
+worst-case event given under Framer and sequencer, which a 32-word FIFO
+could not. These two FIFOs take 10,240 flops and the output stage's two
+32-word FIFOs of 64 bits another 4,096, of the top's 15,150 flops.
+Placement, the clock tree and repair then add 8,074 cells to the tile and
+9,514 to the top, 98% of them buffers.
+
+Nothing is padded to reach a size and no function is cut to approach the
+estimate. Area recovery is left to a later release. Fewer distance units,
+each used twice in a step that stays within the limit of 22 cycles, or
+denser storage for the FIFOs would be the first candidates.
+
+The locked sign-off configuration gives a planned size of 52,000 cells for
+the tile and 28,000 for the top's own, counted on the synthesized netlist
+without buffers and ties, and the sign-off command allows 1.5 times that.
+The tile's 47,250 and the top's 29,166 such cells pass (runs 30 and 31). The
+top's count lies 4.2% above its planned figure, which stays as locked.
+
+The planned placed size is that of runs 30 and 31: 55,338 cells per tile,
+38,873 of the top's own and 702,929 at all levels. Each count must lie within
+2% of its plan either way, and every cell must be placed. Rebuilds of the
+frozen RTL placed 55,076 to 55,355 cells in a tile (runs 12, 14, 27 and 30)
+and 38,873 to 38,876 in the top (runs 28, 29 and 31), a spread of 0.5% at
+most, while one distance unit more or less moves the tile by about 3%. The
+project's own check ``cells`` holds the final databases to these bands and
+prints the requirements' estimate beside the plan.
+
 RTL freeze
 ----------
 
