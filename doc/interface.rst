@@ -44,7 +44,7 @@ hscan_in           in    1      hclk    fabric scan chain input
 hscan_out          out   1      hclk    fabric scan chain output
 =================  ====  =====  ======  =================================================
 
-``cons0_last`` and ``cons1_last`` are read only with their ``valid``.
+A stream's ``last`` and ``data`` are read only while its ``valid`` is high.
 ``jet_last`` and ``jet_data`` read 0 while ``jet_valid`` is low, and
 ``hrdata`` reads 0 outside the data phase of a read.
 Stream 0 is meant to carry sectors 0 to 5 and stream 1 sectors 6 to 11, but
@@ -94,9 +94,13 @@ Registers
 ---------
 
 Registers are 32 bits wide at word-aligned byte addresses. ``haddr[1:0]`` is
-ignored. Writes with ``hsize`` other than 2 (word) are ignored, and reads
-return the whole word. An unmapped address reads 0 and ignores writes. Every
-transfer completes with OKAY and no wait state.
+ignored. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are
+high, so SEQ counts as NONSEQ and BUSY as IDLE. Writes with ``hsize`` other
+than 2 (word) are ignored, and reads return the whole word. Bits outside a
+register's field are ignored by a write and read as 0. An unmapped address
+reads 0 and ignores writes, and so do writes to the read-only registers.
+Every transfer completes with OKAY and no wait state. A read has no side
+effect: no register clears on a read.
 
 =======  ===============  ====  ==========  ================================================
 Offset   Name             Type  Reset       Contents
@@ -127,7 +131,8 @@ so values read together were taken in the same ``clk`` cycle, and a read
 while a counter moves returns either its value before or after the change,
 never a torn value. A change is readable within 16 ``hclk`` cycles (80 ns).
 A read in the cycle after a write to the same register returns the written
-value.
+value. Only the AHB side writes the RW registers and only the core counts the
+status registers, so a write never meets a hardware update on one register.
 
 Resets
 ------
@@ -150,12 +155,31 @@ tiles of a row one cycle per tile, and the output stage's side of each row
 leaves reset together with the last tile of that row, so words that follow
 the reset wave always find the logic out of reset.
 
+The fabric domain works on through a core reset. Transfers complete, the RW
+registers keep their values, and a write made during the reset reaches the
+core copy, because the copy and its handshake take only the fabric reset.
+The status registers read the latest snapshot that has arrived: the counts
+from before the reset until a snapshot taken in or after it arrives, within
+16 ``hclk`` cycles. The status handshake also takes only the fabric reset, so
+a core reset never cuts a snapshot in flight.
+
 Fabric reset (``hresetn`` low) returns the RW registers to their reset values
-in both domains, and empties the status snapshot. Events in flight keep the
-configuration they took at their header. The AHB slave accepts a transfer
-whose address phase is sampled at the first rising edge of ``hclk`` at which
-``hresetn`` is high, because the address-phase and response registers take
-``hresetn`` directly, with no register in between.
+in both domains, and empties the status snapshot. The core domain works on.
+The core copy of the configuration takes the reset values through a register
+on ``hclk`` and a two-flop synchronizer, within 4 ``clk`` cycles of the edge
+of ``hclk`` that samples ``hresetn`` low, and a header written before then
+takes either the old or the reset values. Events in flight keep the
+configuration they took at their header. A write whose data phase ends at an
+edge that samples ``hresetn`` low is lost, while a read in that data phase has
+already returned its data. The AHB slave accepts a transfer whose address
+phase is sampled at the first rising edge of ``hclk`` at which ``hresetn`` is
+high, because the address-phase and response registers take ``hresetn``
+directly, with no register in between. The core copy leaves the reset along
+the same path one ``hclk`` cycle ahead of the copy of a write made in that
+first transfer, so that write reaches the core copy.
+
+Each reset acts on its own domain alone, so the two may come in either order
+or overlap.
 
 Concurrent events
 -----------------
@@ -163,16 +187,34 @@ Concurrent events
 =====================================================  ===================================================
 Case                                                   Outcome
 =====================================================  ===================================================
-AHB write to a parameter in the cycle a header         the header keeps the old value; see Registers
-takes its snapshot
+AHB write to a parameter as a header takes it          the header keeps the old value; see Registers
+Register write during an event                         the event keeps the configuration of its header
+Second write while a configuration copy crosses        sent after it; the last written value arrives
+Read in the data phase of a write to that register     the written value
+AHB write and a hardware update on one register        cannot meet: a write to a status register or to ID
+                                                       is ignored
+Status read while a flag or counter is set             the count goes on; no register clears on a read
+Status read while a counter moves                      value before or after the change; see Registers
+Words on both streams in one cycle                     stream 0's word comes first in both rows
 Both streams' ``last`` words in one cycle              a normal close; stream 0's word comes first
-``last`` on one stream only, the other late by         abort trailer, counted as unpaired; the late
-more than ``T_PAIR``                                   stream's words go to the next event
-An extra ``last`` on one stream                        that stream's later words in the event are
-                                                       dropped as misaligned
-Event closing less than ``T_EVENT`` after the          abort trailer, counted as early; no output
-previous accepted one
+Second ``last`` more than ``T_PAIR`` after the first   abort trailer, counted as unpaired; the late
+                                                       stream's words go to the next event
+An extra ``last`` on one stream                        that stream's later words in the event are dropped
+                                                       as misaligned
+Close within ``T_EVENT`` of the last accepted close    abort trailer, counted as early; no output
+A copy finds more than 62 words in its row FIFO        counting the words written before it in the same
+                                                       cycle, the copy is dropped and counted (STATUS bit
+                                                       3); the trailer always finds room
+A header finds more than 62 words in a row FIFO        the event is left out of both rows, with no output
+                                                       and no trailer; its words count as dropped, and the
+                                                       event still counts as accepted, early or unpaired
 A tile's jet meets an occupied jet slot                the tile waits for the next free cycle
 Both rows' jets reach the output stage in one cycle    taken in turn; the order within an event is free
-A status read while a counter moves                    value before or after the change; see Registers
+A summary heads one row and a jet the other            both are taken in the same cycle
+Core reset while a copy or a snapshot crosses          the configuration copy reaches the core copy; the
+                                                       snapshot arrives with the counts from before the
+                                                       reset
+Fabric reset at the end of a write's data phase        the write is lost
+Header while a fabric reset crosses to the core        the header takes the old or the reset values
+Core and fabric resets together, in either order       each resets its own domain; the order is free
 =====================================================  ===================================================

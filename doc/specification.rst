@@ -507,7 +507,43 @@ into the row and 5 more hops to its last tile, 17 K + 10 cycles in the last
 tile with its four band jets, up to 25 cycles for the band jets and summaries
 of the tiles further west to pass, and up to 50 cycles for the output stage.
 That is ``144 + 17 K`` cycles, 348 at K = 12 and 416 at K = 16, against the
-limit of 450.
+limit of 450. Within that budget the trailer's cycle is exact: it follows from
+the cycles of the input words and from the configuration that the event's
+header takes, by the rules below. Cycles are counted at rising edges of
+``clk``, and an input word belongs to the cycle of the edge that samples it.
+
+- Framer. A row word is written into its row FIFO in the cycle after the
+  input cycle that it comes from: the header after the event's first word,
+  each copy after its input word, and the trailer after the close (the cycle
+  of the later ``last`` word, or ``T_PAIR`` cycles after the first one). Words
+  written in one cycle go in the order header, stream 0, stream 1, trailer.
+  The FIFO passes one word a cycle, so a word written in cycle ``w`` is on the
+  first tile's ``cons_in`` in cycle ``w + 2`` or in the cycle after the row's
+  previous word, whichever is later, and each further tile sees it one cycle
+  later. The words of aborted events take their places too.
+- Tile. With its trailer on ``cons_in`` in cycle ``T``, a tile offers each
+  owned jet that it sends from cycle ``T + K + 14 + 16 n``, where ``n`` (0 to
+  K - 1) is the step that found the jet, and its band jets and summary from
+  ``T + 17 K + 9``, in the order owned jets, band jets, summary. It sends its
+  oldest offered word in the first cycle that is not before the word's offer,
+  comes after the cycle of its previous word and has ``jet_in_valid`` low. The
+  word is on ``jet_out`` in the next cycle.
+- Output stage. A summary, or a jet that the output stage keeps, on the last
+  tile's ``jet_out`` in cycle ``a`` can leave the row's FIFO from cycle
+  ``a + 2``, in the row's order. In each cycle the output stage consumes the
+  summary at the head of each row and takes the jet at the head of one row,
+  which is on ``jet_*`` in the next cycle. When both rows have a jet at their
+  heads, the row that did not send the previous jet goes first, row 0 after a
+  core reset. A row whose six summaries of the event have been consumed takes
+  nothing more before the trailer, which is on ``jet_*`` two cycles after the
+  cycle in which the later row's sixth summary is consumed.
+
+Accepted events are far enough apart that the words of two events never meet
+in a jet stream. The same rules fix the cycle of every jet, but the jets'
+order within an event stays free for a consumer (section Output stage), so
+the trailer's cycle is the one that is checked. The model computes it with
+``framer_timing``, ``top_event_timed`` and ``output_stage``, and the top bench
+checks it for every event that no core reset cuts.
 
 Planned size
 ------------

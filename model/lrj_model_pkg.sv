@@ -21,6 +21,14 @@ package lrj_model_pkg;
   localparam int RING_PHI = 1440;
   localparam int BAND_MAX = 240;
   localparam int QUEUE_PLACES = 4;
+  localparam int TILES_PER_ROW = SECTORS / 2;
+  localparam int FIFO_ROOM = 62;
+
+  // timing of a tile's jet stream words, from the cycle in which its trailer is on cons_in: step 0 starts
+  // K + 9 cycles later, an owned jet found in phase 4 of its step is offered from phase 5, and the band jets
+  // and the summary are offered from the cycle after the last step
+  localparam int OWNED_OFFER = K + 14;
+  localparam int LAST_OFFER = K + 9 + STEP_CYCLES * K;
 
   // arithmetic
 
@@ -157,6 +165,14 @@ package lrj_model_pkg;
   function automatic void cluster(input model_row_t start[$], input int steps, input logic [15:0] r2_code,
                                   input logic [15:0] threshold, input bit ring,
                                   output model_row_t jets[$], output int finalized);
+    int jet_steps[$];
+    cluster_steps(start, steps, r2_code, threshold, ring, jets, finalized, jet_steps);
+  endfunction
+
+  // the same, with the step in which each jet is found
+  function automatic void cluster_steps(input model_row_t start[$], input int steps, input logic [15:0] r2_code,
+                                        input logic [15:0] threshold, input bit ring,
+                                        output model_row_t jets[$], output int finalized, output int jet_steps[$]);
     model_row_t rows[$] = start;
     int n = start.size();
     bit active[] = new[n];
@@ -164,6 +180,7 @@ package lrj_model_pkg;
     logic [15:0] pair[] = new[n * n];
 
     jets = {};
+    jet_steps = {};
     finalized = 0;
     for (int i = 0; i < n; i++) begin
       active[i] = 1'b1;
@@ -198,8 +215,10 @@ package lrj_model_pkg;
       if (winner_j < 0) begin
         active[winner_i] = 1'b0;
         finalized = finalized + rows[winner_i].count;
-        if (rows[winner_i].pt > threshold)
+        if (rows[winner_i].pt > threshold) begin
           jets.push_back(rows[winner_i]);
+          jet_steps.push_back(step);
+        end
         continue;
       end
 
@@ -267,6 +286,14 @@ package lrj_model_pkg;
   endfunction
 
   function automatic void tile_event(input logic [3:0] tile_sector, input word_t words[$], output jet_word_t out[$]);
+    int offers[$];
+    tile_event_timed(tile_sector, words, out, offers);
+  endfunction
+
+  // the same, with the cycle from which the tile offers each word to the jet stream, counted from the cycle in
+  // which the trailer is on its cons_in (specification, section Cycle budgets)
+  function automatic void tile_event_timed(input logic [3:0] tile_sector, input word_t words[$],
+                                           output jet_word_t out[$], output int offers[$]);
     model_row_t buffer[$];
     bit own[$];
     bit open = 1'b0;
@@ -277,6 +304,7 @@ package lrj_model_pkg;
     logic [7:0] band = 8'd0;
 
     out = {};
+    offers = {};
     foreach (words[w]) begin
       word_t word = words[w];
 
@@ -295,25 +323,34 @@ package lrj_model_pkg;
           model_row_t jets[$];
           model_row_t owned[$];
           model_row_t band_jets[$];
+          int jet_steps[$];
+          int owned_steps[$];
           int finalized;
           int sent;
           if (word[8])
             return;
-          cluster(buffer, K, r2_code, threshold, 1'b0, jets, finalized);
+          cluster_steps(buffer, K, r2_code, threshold, 1'b0, jets, finalized, jet_steps);
           foreach (jets[j])
-            if (jets[j].sector == tile_sector)
+            if (jets[j].sector == tile_sector) begin
               owned.push_back(jets[j]);
-            else
+              owned_steps.push_back(jet_steps[j]);
+            end else begin
               band_jets.push_back(jets[j]);
+            end
           foreach (owned[j])
-            if (j < QUEUE_PLACES)
+            if (j < QUEUE_PLACES) begin
               out.push_back(tile_jet_word(owned[j], tile_sector, event_number));
+              offers.push_back(OWNED_OFFER + STEP_CYCLES * owned_steps[j]);
+            end
           sent = out.size();
           foreach (band_jets[j])
-            if (sent + j < QUEUE_PLACES)
+            if (sent + j < QUEUE_PLACES) begin
               out.push_back(tile_jet_word(band_jets[j], tile_sector, event_number));
+              offers.push_back(LAST_OFFER);
+            end
           sent = out.size();
           out.push_back(summary_word(jets.size(), dropped, jets.size() - sent, tile_sector, event_number));
+          offers.push_back(LAST_OFFER);
           return;
         end
         continue;
@@ -430,18 +467,71 @@ package lrj_model_pkg;
   function automatic void top_event(input in_word_t s0[$], input in_word_t s1[$], input config_t cfg,
                                     input logic [7:0] event_number,
                                     output jet_word_t jets[$], output jet_word_t trailer);
+    int entries0[$];
+    int entries1[$];
+    top_event_timed(s0, s1, cfg, event_number, 0, 0, jets, trailer, entries0, entries1);
+  endfunction
+
+  // The same, with the timing of the output stage's entries. arrival0 and arrival1 are the cycles in which the
+  // event's trailer is on cons_in of the first tile of row 0 and row 1 (framer_timing gives them). entries0 and
+  // entries1 list the words that each row's output FIFO takes, in order, as 2 * cycle + summary, where cycle is
+  // the first cycle in which the word can leave the FIFO (output_stage takes them).
+  function automatic void top_event_timed(input in_word_t s0[$], input in_word_t s1[$], input config_t cfg,
+                                          input logic [7:0] event_number, input int arrival0, input int arrival1,
+                                          output jet_word_t jets[$], output jet_word_t trailer,
+                                          output int entries0[$], output int entries1[$]);
     word_t row0[$];
     word_t row1[$];
     int slots_cleared;
     int words_dropped;
     int constituents_dropped = 0;
     int jets_dropped = 0;
+    jet_word_t stream[int];
 
     jets = {};
+    entries0 = {};
+    entries1 = {};
     frame_event(s0, s1, cfg, event_number, 1'b0, row0, row1, slots_cleared, words_dropped);
     for (int t = 0; t < SECTORS; t++) begin
       jet_word_t out[$];
-      tile_event(4'(t), t < SECTORS / 2 ? row0 : row1, out);
+      int offers[$];
+      int column = t % TILES_PER_ROW;
+      int trailer_at = (t < TILES_PER_ROW ? arrival0 : arrival1) + column;
+      int previous = -1000000;
+      jet_word_t passed[int];
+
+      tile_event_timed(4'(t), t < TILES_PER_ROW ? row0 : row1, out, offers);
+
+      // jet stream: words from the west pass in one cycle, and the tile sends its oldest offered word in a
+      // cycle whose incoming word is not valid
+      if (column == 0)
+        stream.delete();
+      passed.delete();
+      foreach (stream[x])
+        passed[x + 1] = stream[x];
+      foreach (out[w]) begin
+        int at = trailer_at + offers[w];
+        if (at <= previous)
+          at = previous + 1;
+        while (stream.exists(at))
+          at++;
+        passed[at + 1] = out[w];
+        previous = at;
+      end
+      stream = passed;
+
+      // words on the last tile's jet_out enter the output FIFO, which they can leave two cycles later
+      if (column == TILES_PER_ROW - 1)
+        foreach (stream[x]) begin
+          jet_word_t word = stream[x];
+          if (word[57] || word[43:40] == word[39:36]) begin
+            if (t < TILES_PER_ROW)
+              entries0.push_back(2 * (x + 2) + int'(word[57]));
+            else
+              entries1.push_back(2 * (x + 2) + int'(word[57]));
+          end
+        end
+
       foreach (out[w]) begin
         jet_word_t word = out[w];
         if (word[57]) begin
@@ -457,6 +547,127 @@ package lrj_model_pkg;
     trailer = {32'd0, 8'(saturate_8(jets_dropped)), 8'(saturate_8(constituents_dropped)),
                8'(saturate_8(jets.size())), event_number};
   endfunction
+
+  // Output stage: in each cycle the summary at the head of each row's FIFO is consumed, and the jet at the head
+  // of one row is sent, from the row that did not send the previous jet when both rows have one. A row whose six
+  // summaries of the event have been consumed takes nothing more, and the trailer is on jet_* two cycles after
+  // the later row's sixth summary was consumed. turn is 1 when row 1 goes first (0 after a core reset), and
+  // free_from is the cycle of the previous trailer. Gives the cycle of the trailer, or -1 when it never comes.
+  function automatic void output_stage(input int entries0[$], input int entries1[$], input bit turn_in,
+                                       input int free_from, output int trailer_cycle, output bit turn_out);
+    int size[2];
+    int head[2] = '{0, 0};
+    int consumed[2] = '{0, 0};
+    bit turn = turn_in;
+    int x = free_from;
+    int first = 1000000000;
+
+    size[0] = entries0.size();
+    size[1] = entries1.size();
+    if (size[0] > 0 && entries0[0] / 2 < first)
+      first = entries0[0] / 2;
+    if (size[1] > 0 && entries1[0] / 2 < first)
+      first = entries1[0] / 2;
+    if (first > x)
+      x = first;
+    trailer_cycle = -1;
+    turn_out = turn;
+    for (int limit = 0; limit < 100000; limit++) begin
+      bit available[2];
+      bit summary[2];
+      bit request[2];
+      bit grant[2];
+      if (consumed[0] == TILES_PER_ROW && consumed[1] == TILES_PER_ROW) begin
+        trailer_cycle = x + 1;
+        break;
+      end
+      for (int r = 0; r < 2; r++) begin
+        int entry = 0;
+        if (head[r] < size[r])
+          entry = r == 0 ? entries0[head[r]] : entries1[head[r]];
+        available[r] = consumed[r] < TILES_PER_ROW && head[r] < size[r] && entry / 2 <= x;
+        summary[r] = entry % 2 == 1;
+        request[r] = available[r] && !summary[r];
+      end
+      grant[0] = request[0] && (!request[1] || !turn);
+      grant[1] = request[1] && (!request[0] || turn);
+      if (grant[0] || grant[1])
+        turn = grant[0];
+      for (int r = 0; r < 2; r++)
+        if (available[r] && (summary[r] || grant[r])) begin
+          head[r]++;
+          if (summary[r])
+            consumed[r]++;
+        end
+      x++;
+    end
+    turn_out = turn;
+  endfunction
+
+  // Framer: the cycles in which row words reach the first tile of each row. A row word is written into the
+  // row FIFO in the cycle after the input word that it comes from (the header with the event's first word, the
+  // trailer with its close), in the order header, stream 0, stream 1, trailer. The FIFO passes one word a cycle,
+  // so a word written in cycle w is on the first tile's cons_in in cycle max(w + 2, one after the word before).
+  // A word finds room while the FIFO holds at most FIFO_ROOM words, and an event whose header finds no room in
+  // either row is left out of both.
+  class framer_timing;
+    int last_read[2];
+    bit skipping;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      last_read = '{-1000000, -1000000};
+      skipping = 1'b0;
+    endfunction
+
+    // The decisions of the sequencer for the words written in cycle w. trailer_arrival is -1 without a trailer
+    // or for an event left out, and dropped counts the row words not written.
+    function void write_cycle(input int w, input bit header, input bit send0, input word_t data0, input bit send1,
+                              input word_t data1, input bit trailer, output int trailer_arrival[2],
+                              output int dropped);
+      int held[2];
+      bit copy[2][2];
+      dropped = 0;
+      for (int r = 0; r < 2; r++) begin
+        held[r] = last_read[r] >= w ? last_read[r] - w + 1 : 0;
+        copy[r][0] = send0 && (eligible(data0[39:0], r) || eligible(data0[79:40], r));
+        copy[r][1] = send1 && (eligible(data1[39:0], r) || eligible(data1[79:40], r));
+      end
+      if (header)
+        skipping = held[0] > FIFO_ROOM || held[1] > FIFO_ROOM;
+      for (int r = 0; r < 2; r++) begin
+        int words[$];
+        words = {};
+        trailer_arrival[r] = -1;
+        if (skipping) begin
+          dropped += int'(header) + int'(copy[r][0]) + int'(copy[r][1]) + int'(trailer);
+          continue;
+        end
+        if (header)
+          words.push_back(0);
+        for (int s = 0; s < 2; s++)
+          if (copy[r][s] && held[r] + words.size() <= FIFO_ROOM)
+            words.push_back(1 + s);
+          else if (copy[r][s])
+            dropped++;
+        if (trailer)
+          words.push_back(3);
+        foreach (words[k]) begin
+          int read = w + 1;
+          if (read <= last_read[r])
+            read = last_read[r] + 1;
+          last_read[r] = read;
+          if (words[k] == 3)
+            trailer_arrival[r] = read + 1;
+        end
+      end
+      if (trailer)
+        skipping = 1'b0;
+    endfunction
+  endclass
 
   // full ring
 

@@ -10,9 +10,10 @@ module lrj_top_tb;
   localparam int T_PAIR = lrj_pkg::PAIR_WINDOW;
   localparam int LATENCY_LIMIT = 450;
 
-  // rst_n is registered before it clears the output register, so words of the cut event
-  // may still leave this many cycles after the first edge that samples rst_n low.
-  localparam int RESET_GRACE = 4;
+  // rst_n reaches the output register through two registers, so words of the cut event may
+  // still leave in the cycles of the first two edges that sample rst_n low, and jet_valid is
+  // low from the third (interface, section Resets).
+  localparam int RESET_GRACE = 2;
 
   // outputs are judged only after the first reset has reached every tile
   localparam int STARTUP_CYCLES = 20;
@@ -102,6 +103,13 @@ module lrj_top_tb;
     '{1054484, 1022, 100, 1022, 91}
   };
 
+  // row words not written in the worst case's overflow: the copies beyond the FIFOs' room, and the left-out
+  // event's header, copies and trailer in both rows
+  localparam int WORST_CASE_DROPPED = 47;
+
+  // words on each stream that take SLOTS_CLEARED and WORDS_DROPPED past 65535
+  localparam int SATURATION_WORDS = 32840;
+
   localparam int THRESHOLD_LOW = 16'h5A5A;
   localparam int THRESHOLD_HIGH = 16'hA5A5;
 
@@ -130,6 +138,9 @@ module lrj_top_tb;
   class outcome;
     jet_word_t jets[$];
     jet_word_t trailer;
+    // the output FIFO entries of each row, as the model's output_stage takes them
+    int entries0[$];
+    int entries1[$];
   endclass
 
   class status_trace;
@@ -142,6 +153,7 @@ module lrj_top_tb;
     int closed_at;
     int label;
     int words_taken;
+    int arrival[2];
     outcome options[$];
   endclass
 
@@ -659,7 +671,17 @@ module lrj_top_tb;
   int trailer_at[int];
   int events_checked = 0;
 
+  // the model's timing of the row FIFOs and of the output stage
+  framer_timing framer = new;
+  bit output_turn = 1'b0;
+  int output_free = 0;
+  int trailers_timed = 0;
+  int events_left_out = 0;
+
   function automatic void sequencer_reset();
+    framer.reset();
+    output_turn = 1'b0;
+    output_free = 0;
     event_open = 1'b0;
     next_number = 8'd0;
     have_accepted = 1'b0;
@@ -689,10 +711,14 @@ module lrj_top_tb;
     flags[2] = 1'b1;
   endfunction
 
-  function automatic void take_word(input int stream, input bit last, input word_t data, input int label);
+  function automatic void take_word(input int stream, input bit last, input word_t data, input int label,
+                                   inout bit opened, output bit sent);
     int cleared = int'(data[39:36] >= 4'd12) + int'(data[79:76] >= 4'd12);
-    if (!event_open)
+    sent = 1'b0;
+    if (!event_open) begin
       open_event(label);
+      opened = 1'b1;
+    end
     count_cleared += cleared;
     if (cleared > 0)
       flags[4] = 1'b1;
@@ -709,6 +735,7 @@ module lrj_top_tb;
         part0.push_back(word);
       else
         part1.push_back(word);
+      sent = 1'b1;
     end else begin
       drop_word();
     end
@@ -719,37 +746,62 @@ module lrj_top_tb;
     end
   endfunction
 
-  function automatic void close_event();
+  // gives 1 when the event is accepted
+  function automatic bit close_event();
     event_open = 1'b0;
     if (have_accepted && cycle - accepted_at < T_EVENT) begin
       count_aborted++;
       flags[0] = 1'b1;
       $display("cycle %0d: event %0d (serial %0d) closes early, %0d cycles after the last accepted one",
                cycle, open_number, open_serial, cycle - accepted_at);
-      return;
+      return 1'b0;
     end
     count_accepted++;
     have_accepted = 1'b1;
     accepted_at = cycle;
-    expect_output();
+    return 1'b1;
   endfunction
 
+  // The words of this cycle, then the close: a normal one, or an abort T_PAIR cycles after the first last
+  // word, whose cycle's words still belong to the event. The row words that follow from this cycle are written
+  // in the next one.
   function automatic void sequencer_step();
-    if (event_open && part_ended[0] != part_ended[1]) begin
+    bit opened = 1'b0;
+    bit sent0 = 1'b0;
+    bit sent1 = 1'b0;
+    bit closed = 1'b0;
+    bit accepted = 1'b0;
+    int arrival[2];
+    int fifo_dropped;
+    if (cons0_valid)
+      take_word(0, cons0_last, cons0_data, driven.label, opened, sent0);
+    if (cons1_valid)
+      take_word(1, cons1_last, cons1_data, driven.label, opened, sent1);
+    if (event_open && part_ended[0] && part_ended[1]) begin
+      closed = 1'b1;
+      accepted = close_event();
+    end else if (event_open && part_ended[0] != part_ended[1]) begin
       int first = part_ended[0] ? ended_at[0] : ended_at[1];
-      if (cycle - first > T_PAIR) begin
+      if (cycle - first >= T_PAIR) begin
         event_open = 1'b0;
+        closed = 1'b1;
         count_aborted++;
         flags[1] = 1'b1;
         $display("cycle %0d: event %0d (serial %0d) aborted as unpaired", cycle, open_number, open_serial);
       end
     end
-    if (cons0_valid)
-      take_word(0, cons0_last, cons0_data, driven.label);
-    if (cons1_valid)
-      take_word(1, cons1_last, cons1_data, driven.label);
-    if (event_open && part_ended[0] && part_ended[1])
-      close_event();
+    framer.write_cycle(cycle + 1, opened, sent0, cons0_data, sent1, cons1_data, closed, arrival, fifo_dropped);
+    if (fifo_dropped > 0) begin
+      count_dropped += fifo_dropped;
+      flags[3] = 1'b1;
+    end
+    if (accepted && arrival[0] < 0) begin
+      // the header found a row FIFO above its room, so the event was left out of both rows
+      events_left_out++;
+      $display("cycle %0d: event %0d (serial %0d) left out at a full row FIFO", cycle, open_number, open_serial);
+    end else if (accepted) begin
+      expect_output(arrival);
+    end
   endfunction
 
   // configuration seen by the core
@@ -820,7 +872,8 @@ module lrj_top_tb;
   // expected output
 
   function automatic bit same_outcome(input outcome a, input outcome b);
-    if (a.trailer != b.trailer || a.jets.size() != b.jets.size())
+    if (a.trailer != b.trailer || a.jets.size() != b.jets.size() || a.entries0 != b.entries0 ||
+        a.entries1 != b.entries1)
       return 1'b0;
     foreach (a.jets[i])
       if (a.jets[i] != b.jets[i])
@@ -915,7 +968,7 @@ module lrj_top_tb;
     endcase
   endfunction
 
-  function automatic void expect_output();
+  function automatic void expect_output(input int arrival[2]);
     config_t options[$];
     expected_event entry = new;
     config_options(open_time, options);
@@ -924,14 +977,20 @@ module lrj_top_tb;
     entry.closed_at = cycle;
     entry.label = open_label;
     entry.words_taken = 0;
+    entry.arrival = arrival;
     foreach (options[i]) begin
       outcome result = new;
       jet_word_t jets[$];
       jet_word_t trailer;
+      int entries0[$];
+      int entries1[$];
       bit known = 1'b0;
-      top_event(part0, part1, options[i], open_number, jets, trailer);
+      top_event_timed(part0, part1, options[i], open_number, arrival[0], arrival[1], jets, trailer, entries0,
+                      entries1);
       result.jets = jets;
       result.trailer = trailer;
+      result.entries0 = entries0;
+      result.entries1 = entries1;
       check_case(open_label, result);
       foreach (entry.options[j])
         if (same_outcome(entry.options[j], result))
@@ -1010,8 +1069,43 @@ module lrj_top_tb;
     end
     head.options = kept;
     head.words_taken++;
-    if (jet_last)
+    if (jet_last) begin
+      check_trailer_cycle(head);
       finish_event(head);
+    end
+  endfunction
+
+  // The trailer's cycle, from the model's output stage on the entries of each outcome still possible. An
+  // event cut by a core reset is not timed.
+  function automatic void check_trailer_cycle(input expected_event head);
+    outcome timed[$];
+    int expected_cycle = -1;
+    bit turn_after = output_turn;
+    if (cut_events > 0)
+      return;
+    foreach (head.options[i]) begin
+      int trailer_cycle;
+      bit turn;
+      output_stage(head.options[i].entries0, head.options[i].entries1, output_turn, output_free, trailer_cycle,
+                   turn);
+      if (i == 0) begin
+        expected_cycle = trailer_cycle;
+        turn_after = turn;
+      end
+      if (trailer_cycle == cycle) begin
+        if (timed.size() == 0)
+          turn_after = turn;
+        timed.push_back(head.options[i]);
+      end
+    end
+    if (timed.size() == 0)
+      fail($sformatf("event %0d (serial %0d): trailer in cycle %0d, the model gives cycle %0d", head.number,
+                     head.serial, cycle, expected_cycle));
+    else
+      head.options = timed;
+    trailers_timed++;
+    output_turn = turn_after;
+    output_free = cycle;
   endfunction
 
   // status counted in the core
@@ -1187,7 +1281,6 @@ module lrj_top_tb;
   always @(posedge hclk) begin
     real begins;
     real settles;
-    logic [31:0] previous[4];
     int written;
     if (!hresetn) begin
       fabric_reset_edges++;
@@ -1215,7 +1308,6 @@ module lrj_top_tb;
       end
       fabric_in_reset = 1'b0;
       fabric_reset_edges = 0;
-      previous = '{32'd0, fabric_threshold, fabric_r2, fabric_band};
       written = -1;
       if (write_phase)
         written = apply_write(phase_address, phase_size, hwdata);
@@ -1228,10 +1320,8 @@ module lrj_top_tb;
           write_phase = 1'b1;
         end else begin
           read_phase = 1'b1;
+          // a read in the data phase of a write to the same word returns the written value
           register_values(haddr, read_allowed);
-          // a read in the data phase of a write to the same word may see either value
-          if (written > 0 && written == int'(haddr[11:2]))
-            read_allowed.push_back(previous[written]);
         end
       end
     end
@@ -1347,6 +1437,20 @@ module lrj_top_tb;
       ahb_idle();
     end
     repeat (edges)
+      @(negedge hclk);
+    hresetn = 1'b1;
+    ahb_idle();
+  endtask
+
+  // hresetn sampled low at the end of a transfer's data phase: a write is lost, and a read
+  // has returned its data in the data phase
+  task automatic fabric_reset_in_data_phase(input logic [11:0] address, input bit write, input logic [31:0] data);
+    ahb_address(address, write, 3'd2, 1'b1);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    ahb_idle();
+    hwdata = data;
+    repeat (3)
       @(negedge hclk);
     hresetn = 1'b1;
     ahb_idle();
@@ -1611,6 +1715,7 @@ module lrj_top_tb;
     word_t words0[$];
     word_t words1[$];
     int close;
+    int base;
     idle_garbage = 1'b1;
     @(negedge hclk);
     ahb_write(ADDR_BAND, 240);
@@ -1625,8 +1730,32 @@ module lrj_top_tb;
     crowded_words(0, words0);
     crowded_words(1, words1);
     void'(plan_event(words0, words1, close, 0, 0, CASE_CROWDED));
+
+    // Row FIFO overflow. An early event of N_WORDS words on each stream, every slot eligible for both rows,
+    // follows the crowded event's words closely and fills both row FIFOs, so that copies find no room. The
+    // accepted event that opens in the cycle after it closes finds them above their room, and is left out of
+    // both rows with no output. The next event comes out as usual.
+    base = close + 20;
+    dense_words(0, 0, words0);
+    dense_words(1, 0, words1);
+    void'(plan_part(0, base, words0, 1'b1, 0, NO_CASE));
+    void'(plan_part(1, base, words1, 1'b1, 0, NO_CASE));
+    base += N_WORDS;
+    random_words(2, 0, 5, 1'b0, words0);
+    void'(plan_part(0, base, words0[0:0], 1'b0, 0, NO_CASE));
+    close += T_EVENT + 20;
+    void'(plan_part(0, close, words0[1:1], 1'b1, 0, NO_CASE));
+    random_words(1, 6, 11, 1'b0, words1);
+    void'(plan_part(1, close, words1, 1'b1, 0, NO_CASE));
+    planned_close = close;
+    close += 430;
+    random_words(8, 0, 5, 1'b0, words0);
+    random_words(8, 6, 11, 1'b0, words1);
+    void'(plan_event(words0, words1, close, 0, 0, NO_CASE));
     wait_cycle(close + 10);
-    expect_counts(4, 0, 0, 0, 5'b00000);
+    if (events_left_out != 1)
+      fail($sformatf("%0d events left out at a full row FIFO, expected 1", events_left_out));
+    expect_counts(6, 1, WORST_CASE_DROPPED, 0, 5'b01001);
   endtask
 
   task automatic run_core_reset();
@@ -1710,6 +1839,10 @@ module lrj_top_tb;
     random_words(10, 0, 5, 1'b0, words0);
     random_words(10, 6, 11, 1'b0, words1);
     void'(plan_event(words0, words1, close, -2, 0, NO_CASE));
+    // a write whose copy crosses while the core is in reset reaches the core copy
+    wait_cycle(at + 2);
+    @(negedge hclk);
+    ahb_write(ADDR_R2, 40000);
     wait_cycle(at + 10);
     @(negedge hclk);
     ahb_check(ADDR_THRESHOLD);
@@ -1766,6 +1899,15 @@ module lrj_top_tb;
     ahb_check(ADDR_ID);
     ahb_check(ADDR_THRESHOLD);
     ahb_check(ADDR_ACCEPTED);
+
+    // reset at the end of a write's data phase, which loses the write, and of a read's, which completes;
+    // then a read in the first cycle after the reset
+    ahb_write(ADDR_BAND, 200);
+    fabric_reset_in_data_phase(ADDR_BAND, 1'b1, 32'd33);
+    ahb_check(ADDR_BAND);
+    ahb_write(ADDR_THRESHOLD, 150);
+    fabric_reset_in_data_phase(ADDR_THRESHOLD, 1'b0, 32'd0);
+    ahb_check(ADDR_THRESHOLD);
 
     close += 430;
     random_words(12, 0, 5, 1'b0, words0);
@@ -1994,6 +2136,19 @@ module lrj_top_tb;
 
     wait_cycle(close + 10);
     expect_counts(14, 261, 9, 0, 5'b00111);
+
+    // saturating counters: one event of SATURATION_WORDS words on both streams with every slot in sector 15,
+    // so that four slots are cleared and two words dropped beyond N_WORDS in each cycle. SLOTS_CLEARED and
+    // WORDS_DROPPED stop at 65535, which the closing register reads check.
+    base = close + 430;
+    words0 = {};
+    repeat (SATURATION_WORDS)
+      words0.push_back(two(local_slot(7, 0, 0, 15), local_slot(9, 0, 0, 15)));
+    void'(plan_part(0, base, words0, 1'b1, 0, NO_CASE));
+    close = plan_part(1, base, words0, 1'b1, 0, NO_CASE);
+    planned_close = close;
+    wait_cycle(close + 10);
+    expect_counts(15, 261, 9 + 2 * (SATURATION_WORDS - N_WORDS), 4 * SATURATION_WORDS, 5'b10111);
   endtask
 
   task automatic run_clustering();
@@ -2063,7 +2218,7 @@ module lrj_top_tb;
         fail("the sustained series did not complete");
       end
     end
-    $display("%0d events checked, %0d errors", events_checked, errors);
+    $display("%0d events checked, %0d trailers timed, %0d errors", events_checked, trailers_timed, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
