@@ -1,152 +1,548 @@
 Integration notes
 =================
 
-Imbabura-LRJ is handed over as one hardened block, ``lrj_top``, which contains
+Imbabura-LRJ is handed over as one hardened block, ``lrj_top``. It contains
 twelve instances of one hardened tile, ``lrj_tile``, in two abutted rows of
-six. All twelve instances use the same GDS, LEF and Liberty, and no tile is
-changed for its place in the array. The block runs on the core clock ``clk``
-(900 MHz) and the fabric clock ``hclk`` (200 MHz, asynchronous) in ASAP7.
+six, a west column with the framer, the sequencer and the register block, and
+an east column with the output stage. All twelve instances use the same GDS,
+LEF and Liberty views, and no tile is changed for its place in the array. The
+block runs on the core clock ``clk`` (900 MHz) and the fabric clock ``hclk``
+(200 MHz, asynchronous) in ASAP7. Its outline is 1,147.824 x 186.84 um and
+the tile's 163.728 x 89.640 um.
 
-Every figure below that is not yet measured is the plan's figure, derived in
-Floorplan, clocks and power.
+Unless another run is named, the figures below come from the last complete
+sign-off runs, run 30 for the tile and run 31 for the top (record Sign-off
+from a clean checkout). The ports, the registers and what each reset does are
+specified in Imbabura-LRJ interface and are not repeated here.
 
-Hand-over
----------
+Hand-off
+--------
 
-None of these files is committed. The Makefile builds them from a clean
-checkout into ``build/``.
+``make handoff`` puts the hand-off views of both levels into
+``build/handoff/``. It copies the files that the sign-off runs judged and
+rebuilds nothing, so ``make signoff`` must have run first. Before it copies
+anything, it checks the following:
 
-===============  =======  ===============================================
-View             Level    File
-===============  =======  ===============================================
-GDS              tile     ``build/lrj_tile/final/final.gds``
-LEF abstract     tile     ``build/lrj_tile/views/lrj_tile.lef``
-Liberty, SS      tile     ``build/lrj_tile/views/lrj_tile_ss.lib``
-Liberty, TT      tile     ``build/lrj_tile/views/lrj_tile_tt.lib``
-Liberty, FF      tile     ``build/lrj_tile/views/lrj_tile_ff.lib``
-GDS              top      ``build/lrj_top/final/final.gds``
-Scan netlist     top      ``build/lrj_top/synth/scan.v``
-Final netlist    both     set by the hand-off target
-SPEF             both     set by the hand-off target
-Constraints      both     ``constraints/NAME.func.sdc``,
-                          ``constraints/NAME.shift.sdc``
-===============  =======  ===============================================
+- Both sign-off verdicts are PASS.
+- Each final database and GDS, the tile's LEF and Liberty views, the tile's
+  sign-off report and each SDC file has the sha256 that the sign-off reports
+  recorded.
+- Each final netlist is byte for byte the one that sign-off exported from the
+  judged database.
+
+A single mismatch stops the target, and nothing is handed off. The folder is
+built as ``build/handoff.partial`` and checked by
+``scripts/handoff_check.py``, which compares the tile cell inside the top's
+GDS with the tile's GDS cell by cell and counts its twelve placements and the
+twelve instances in the top's netlist. Only when that check passes is
+``MANIFEST`` written and the folder renamed. ``sha256sum -c MANIFEST`` in the
+folder checks every file.
+
+==================================  =========================================================
+File                                Contents
+==================================  =========================================================
+``lrj_tile/lrj_tile.gds``           tile layout
+``lrj_tile/lrj_tile.lef``           tile abstract
+``lrj_tile/lrj_tile_ss.lib``,       tile timing models at SS, TT and FF
+``_tt.lib``, ``_ff.lib``
+``lrj_tile/lrj_tile.v``             tile final netlist
+``lrj_tile/lrj_tile_ss.spef``,      tile parasitics
+``_tt.spef``, ``_ff.spef``
+``lrj_tile/lrj_tile.func.sdc``,     tile constraints by mode
+``lrj_tile.shift.sdc``
+``lrj_top/lrj_top.gds``             top layout, with the tile cell placed twelve times
+``lrj_top/lrj_top.v``               top final netlist, tiles as instances of ``lrj_tile``
+``lrj_top/lrj_tile.v``              tile final netlist, for flat analysis
+``lrj_top/lrj_top_ss.spef``,        top parasitics, tile interiors excluded
+``_tt.spef``, ``_ff.spef``
+``lrj_top/lrj_top.func.sdc``,       top constraints by mode
+``lrj_top.shift.sdc``
+``handoff_check.log``               output of the hand-off check
+``MANIFEST``                        header and one sha256 line per file
+==================================  =========================================================
 
 The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT at
-0.70 V and 25 C, and FF at 0.77 V and 0 C. Each tile Liberty view is written in
-a session that loads only its own corner, from constraints without a driving
-cell on ``clk``. A view written otherwise would carry the slow clock-to-output
-times or the clock driver's delay in every arc. The boundary timing of each
-view must lie within 10 ps of flat timing.
+0.70 V and 25 C, and FF at 0.77 V and 0 C. ASAP7 has one set of extraction
+rules, so the three SPEF files of a level are one extraction under three
+names. The hand-off holds no abstract or timing model of ``lrj_top``. The
+chip's floorplan takes the top's outline and pins from its GDS, and the
+chip's timing reads the top's netlist either with the tile views or flat
+(section Tile timing models).
 
-Tile
-----
+The target refuses on the build folder whenever a view or SDC file has
+changed after the sign-off run that judged it. It refused so after run 31,
+when the tile views and the top's SDC were changed (record Liberty views
+against flat timing), and the hand-off of runs 30 and 31 (21 files, 981 MB)
+was made from copies of the judged files (record Hand-off folder).
 
-Abutment
-~~~~~~~~
+Every SDC file sources ``/opt/signoff/sdc.tcl``, a Tcl file of the sign-off
+command, and gives every port delay as ``{*}[at_mean_arrival CLOCK]``. Once
+the clock tree exists, ``at_mean_arrival`` returns ``-clock CLOCK
+-reference_pin PIN`` for the register whose clock arrives nearest the mean of
+all registers, so each port budget counts from the mean clock arrival. The
+file is written for OpenROAD and OpenSTA, and the hand-off does not carry it.
+The chip team must have it or replace each call, either by ``-clock CLOCK
+-reference_pin`` with a register clock pin of its own choice, or by ``-clock
+CLOCK`` with the mean arrival of section Clocks added to each delay. The
+flow's final stage also writes the top's functional constraints with the
+reference pins resolved (``build/lrj_top/final/final.sdc``, by ``write_sdc``).
+That file is not part of the hand-off, holds no shift mode and was not read by
+sign-off.
+
+Physical integration
+--------------------
+
+The pin edges and layers of both levels are given in Floorplan, clocks and
+power, section Top pins and section Tile pins. ``clk`` is an M7 pin on the
+south edge under the middle of the tile array (x = 631.568 um in run 31). The
+top routes signals on M2 to M7, with M7 alone over the tiles, and M8 and M9
+carry power across the whole outline, so the chip must route no signal across
+the block on M1 to M9.
 
 The tiles of a row are placed side by side at a pitch of exactly the tile
-width, all in the orientation of their row (R0 for row 0 in the south, MX for
-row 1 in the north). Every pass-through output on the east edge meets its input
-on the west edge of the next tile, at the same offset and on the same layer,
-so the rows need no routing. The top connects only the west pins
-of c0 and the east pins of c5 in each row, and the north pins of every tile.
+width, in the orientation of their row (R0 for row 0 in the south, MX for row
+1 in the north). Every pass-through output on the east edge meets its input on
+the west edge of the next tile at the same offset and on the same layer. The
+top's database draws one wire over each of the 1,590 abutted pin pairs,
+exactly covering the two pin shapes, so that extraction sees the net. The top
+connects the tiles as below.
 
-Pins
-~~~~
+=================================  ===========================================================
+Tile pins                          At the top
+=================================  ===========================================================
+``clk`` (north, M5)                column buffer ``clock_tile_C`` of the trunk, between the
+                                   column's two tiles
+``scan_en`` (north, M5)            ``scan_en`` through buffers in the channel
+``cons_in_*``, ``rst_in_n``        framer row FIFO and core reset pipeline (c0), the
+(west, M4)                         previous tile (c1 to c5)
+``jet_in_*`` (west, M4)            tied low (c0), the previous tile (c1 to c5)
+``sector_in`` (west, M4)           tied to 0 in row 0 and 6 in row 1 (c0), the previous tile
+``scan_in`` (west, M4)             west-column chain segment through a lock-up latch (c0),
+                                   the previous tile
+``cons_out_*``, ``sector_out``     open (c5)
+(east, M4)
+``jet_out_*`` (east, M4)           output stage (c5)
+``rst_out_n`` (east, M4)           reset of the row's side of the output stage (c5)
+``scan_out`` (east, M4)            east-column chain segment (c5)
+=================================  ===========================================================
 
-=================  ====  =====  =====  =====  ===================================================
-Pin                Dir   Width  Edge   Layer  At the top
-=================  ====  =====  =====  =====  ===================================================
-clk                in    1      north  M5     tap of the column in the channel
-scan_en            in    1      north  M5     ``scan_en`` through the channel buffers
-cons_in_valid      in    1      west   M4     row FIFO of the framer (c0)
-cons_in_data       in    80     west   M4     row FIFO of the framer (c0)
-jet_in_valid       in    1      west   M4     tied low (c0)
-jet_in_data        in    64     west   M4     tied low (c0)
-rst_in_n           in    1      west   M4     core reset pipeline (c0)
-sector_in          in    4      west   M4     tied to 0 in row 0 and 6 in row 1 (c0)
-scan_in            in    8      west   M4     west-column chain segment through a lock-up latch (c0)
-cons_out_valid     out   1      east   M4     open (c5)
-cons_out_data      out   80     east   M4     open (c5)
-jet_out_valid      out   1      east   M4     output stage (c5)
-jet_out_data       out   64     east   M4     output stage (c5)
-rst_out_n          out   1      east   M4     reset of the row's side of the output stage (c5)
-sector_out         out   4      east   M4     open (c5)
-scan_out           out   8      east   M4     east-column chain segment (c5)
-=================  ====  =====  =====  =====  ===================================================
+Every pass-through output comes from one register (151 outputs, run 30), and
+every ``scan_out`` leaves through a DLLx1 lock-up latch inside the tile.
 
-Every pass-through output comes from one register, and every ``scan_out``
-leaves through a DLLx1 lock-up latch inside the tile.
+Clocks
+------
 
-Clocks and resets
------------------
+Core clock
+~~~~~~~~~~
 
-``clk`` enters at the middle of the south edge on M7 and reaches the tiles
-through the trunk in the channel. ``hclk`` enters on the south edge of the
-west column and has its own tree there. The insertion and skew budgets of
-both levels are given in Floorplan, clocks and power, section Core clock.
+``clk`` climbs on M7 from its pin to the channel between the rows. There a
+root buffer drives a trunk of SLVT buffers to both sides (a repeater at 3p/4
+and a first level at 3p/2 from the middle, where p is the tile width), and
+each first level drives two second-level buffers at p and 2p. Each tile column
+has one buffer between its two tiles, which drives both ``clk`` pins. The
+outer second-level buffer drives one tile column and a balance load, so every
+tile pin sees the same cells and the same length of wire. The west and east
+columns take their clock from a root of their own beside the trunk's root,
+through two repeaters, and the tree builder fills the columns from there. In
+each column, the flops outside the clock gates are delayed to match the gated
+ones, and delay buffers then bring the column's mean arrival to the middle of
+the tiles' register window, the west column at SS and the east column at FF.
+Every lock-up latch of the top is clocked from the net of the flop that feeds
+it. This is the trunk of ``flow/lrj_top/clock.tcl`` and
+``flow/lrj_top/cts.tcl`` as committed. Run 31 was built with the earlier
+trunk, which fed the columns from the outer second-level buffers, delayed
+every tile pin alike until the tiles' window met the west column, and left the
+lock-up latches on leaves that the tree builder chose.
 
-Each domain has its own synchronous, active-low reset, which the chip's reset
-controller must deassert in step with that domain's clock. ``rst_n`` is
-registered in the top and reaches the tiles of a row one cycle per tile, like
-the streams. Each row's side of the output stage takes the ``rst_out_n`` of
-the row's last tile. ``hresetn`` goes directly to the AHB address-phase and
-response registers, so the slave accepts a transfer in the first cycle after
-the reset. Only the copy of a reset that enters the other domain passes a
-synchronizer. Both ports are timed inputs.
+The constraints drive ``clk`` and ``hclk`` from a BUFx4_ASAP7_75t_R, as every
+input. The mean clock arrival over all registers, which the port budgets
+count from, measured by the sign-off command on run 31:
 
-Power
------
+======  ========  ========  ========
+Clock   SS        TT        FF
+======  ========  ========  ========
+clk     459.5 ps  363.2 ps  311.8 ps
+hclk    114.0 ps  85.1 ps   69.4 ps
+======  ========  ========  ========
 
-The block has one supply pair, VDD and VSS. The tiles' M6 straps are joined to
-the top's M8 straps through M7 vias, and the top's M9 straps carry the feed.
-The chip must place each rail's bumps over the block at most 50 um apart, on
-M9 straps of that rail. The static IR drop is held to 1% in the tile and 2% in
-the top, 3% in all.
+The insertion and skew over every ``clk`` register, by the project's clock
+check (each arrival taken midway between its early and late figures, so
+without the 5% derate):
 
-Scan
-----
+================================  ======  ========  ========  =====
+Figure                            Limit   SS        FF        Run
+================================  ======  ========  ========  =====
+Insertion in the tile             350 ps  238.8 ps  153.1 ps  30
+Skew in the tile                  80 ps   45.8 ps   33.8 ps   30
+Insertion through the top         595 ps  520.0 ps  354.1 ps  31
+Skew over every ``clk`` register  100 ps  82.3 ps   55.3 ps   31
+================================  ======  ========  ========  =====
 
-The block has 16 core chains (``scan_in[15:0]`` to ``scan_out[15:0]``, 0 to 7
-through row 0 and 8 to 15 through row 1) and one fabric chain (``hscan_in`` to
-``hscan_out``). Shift runs at 100 MHz on both clocks with ``scan_en`` high, and
-every clock gate passes the clock while ``scan_en`` is high. ``scan_en`` must
-be held low in functional operation.
+Clock at the tile pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's constraints and views rest on three assumptions about its clock
+pin. Its neighbour's clock pin arrives within 15 ps of its own (``pin_match``
+in the tile's constraints), the clock slew at the pin is 20 ps at SS, 15 ps at
+TT and 13 ps at FF (``flow/views.tcl``), and its own insertion is that of its
+views (min and max clock tree path). The top's share of the insertion is
+budgeted at 245 ps, the whole limit of 595 ps less the tile's 350 ps. Measured
+on run 31, with arrivals midway between early and late:
+
+===========================================  =======  ================  ================  ================
+Figure                                       Budget   SS                TT                FF
+===========================================  =======  ================  ================  ================
+Arrival at the twelve tile clock pins        245 ps   274.2 to 298.9    218.3 to 240.0    188.6 to 208.1
+                                                      ps (run 31)       ps (run 31)       ps (run 31)
+Spread over the twelve pins                  15 ps    24.7 ps (run 31)  21.7 ps (run 31)  19.5 ps (run 31)
+Most a pin arrives after its west neighbour  15 ps    11.1 ps (run 31)  9.2 ps (run 31)   7.9 ps (run 31)
+Most a pin arrives before its west           15 ps    20.4 ps (run 31)  17.7 ps (run 31)  15.7 ps (run 31)
+neighbour
+Clock slew at the pins                       see      20.6 to 21.1 ps   15.5 to 16.1 ps   13.2 to 13.8 ps
+                                             above    (run 31)          (run 31)          (run 31)
+Insertion inside the tile, from the views             171.8 to 225.6    132.1 to 176.1    110.8 to 148.8
+                                                      ps (run 30)       ps (run 30)       ps (run 30)
+===========================================  =======  ================  ================  ================
+
+The pins that arrive more than 15 ps before their west neighbour are those of
+c5 in both rows. The SS and FF arrivals come from the flat sessions of the
+project's clock check. The TT column and the slews were read in a timing
+session of run 31's top with the tile views of each corner.
+
+The top's own registers must fall inside the window of the tiles' registers,
+because the skew limit counts all of them. Measured on run 31, against the
+mean of the tiles' registers:
+
+================================================  ========================  ========================
+Registers                                         SS                        FF
+================================================  ========================  ========================
+Tiles (70,572)                                    449.6 to 520.0 ps,        300.8 to 354.1 ps,
+                                                  mean 489.6 ps             mean 329.5 ps
+West column (11,157)                              mean 40.2 ps earlier      mean 23.2 ps earlier
+                                                  (run 31)                  (run 31)
+East column (3,822)                               mean 0.9 ps earlier       mean 1.9 ps earlier
+                                                  (run 31)                  (run 31)
+================================================  ========================  ========================
+
+Fabric clock
+~~~~~~~~~~~~
+
+``hclk`` enters on the south edge of the west column and has its own tree
+there, which clocks only the register block and its side of the
+synchronizers. Its skew was 19.0 ps at SS in run 31.
+
+Hops between tiles
+------------------
+
+Every pass-through signal runs from a register in one tile to a register in
+the next, in one cycle, across two branches of the trunk, and the top can add
+no cell between abutted tiles. The tile was closed alone against the hop
+budgets below, which ``constraints/lrj_tile.func.sdc`` sets from the mean
+clock arrival. Each side of a hop meets its half on its own, so any two
+copies of the tile meet the hop as long as their clock pins are matched as
+assumed.
+
+==================================================  ==========================  ======================================
+Budget                                              Value                       In the tile's constraints
+==================================================  ==========================  ======================================
+Latest arrival at an output pin, SS                 200 ps (``hop_latest``)     output delay max 1111 - 200 = 911 ps
+Earliest arrival at an output pin, FF               30 ps (``hop_earliest``)    output delay min -30 ps
+Clock pin matching between neighbours               15 ps (``pin_match``)       input delay max 215 ps, min 15 ps
+==================================================  ==========================  ======================================
+
+In the tile's own sign-off (run 30) the outputs met the latest arrival with
++3.6 ps of setup slack at SS (``jet_out_data[47]``) and the earliest with
++25.1 ps of hold slack at FF (``jet_out_data[7]``). The inputs met the
+earliest arrival with +12.9 ps of hold slack at FF (``cons_in_data[65]``).
+
+Hold across a hop depends on matched arrival. The launching register's clock
+follows one tile's pin and the capturing register's clock the other's, and the
+path between them is the launching tile's output stage, a few microns at the
+shared edge and the receiving tile's input path. A capturing pin that arrives
+after the launching pin takes the difference off the hold margin one for one,
+and the top cannot pad the path. The receiving tile's input path therefore
+crosses most of the tile before its register, which gives the margin
+(Floorplan, clocks and power, section Hold between tiles). A capturing pin
+that arrives first takes the difference off the setup margin in the same way.
+
+When the tile pins are matched worse than 15 ps, the tile's budgets no longer
+cover the hop, and flat timing is the check. In run 31 the worst hop met with
++156.7 ps of setup slack at SS (``sector_out[0]``, ``u_tile_r1_c4`` to
+``u_tile_r1_c5``) and +34.3 ps of hold slack at FF (``cons_out_data[6]``,
+``u_tile_r1_c3`` to ``u_tile_r1_c4``). Both were read from flat timing
+sessions with clock reconvergence pessimism removal off, and the FF figure
+leaves out the wire between the two tiles' port buffers, so both are a little
+pessimistic.
+
+Tile timing models
+------------------
+
+Each Liberty view is written from the routed tile and its final parasitics,
+in a session that loads only its own corner. The clock pin takes the slew of
+section Clock at the tile pins, and no driving cell. Each setup and hold
+figure of a data input is timed with the constraints' derates and is a table
+over the data pin's transition (5 to 160 ps). Each clock-to-output arc keeps
+the late delay that ``write_timing_model`` gives it, so the top's late derate
+of 1.05 on the model gives flat timing's late arrival. The tile's early delays
+are shorter, because the kit's early pin capacitances are about three quarters
+of the late ones, and one table cannot hold both. The top's constraints
+therefore give the tile instances an early cell derate of 0.91 in place of
+0.95. The Liberty step reports the smallest ratio of early to late delay over
+every output, and 0.95 times that ratio bounds the derate (run 30's tile):
+
+======  ===================================  ============================
+Corner  Smallest early to late ratio         Largest early derate allowed
+======  ===================================  ============================
+SS      0.9610 (``cons_out_valid``)          0.9130
+TT      0.9640 (``cons_out_valid``)          0.9158
+FF      0.9661 (``cons_out_data[54]``)       0.9178
+======  ===================================  ============================
+
+Each view's ``comment`` line names how its clock-to-output tables were made,
+and a view for use with the derate of 0.91 must say "at the late delay".
+
+The specification requires the views' boundary timing within 10 ps of flat
+timing. The project's Liberty check compares the two at the points that both
+sessions time alike: at the top's own loads for the tiles' outputs, at the
+top's own drivers for the tiles' inputs, and by slack for the hops between
+abutted tiles. It reads both sessions with clock reconvergence pessimism
+removal off.
+
+======  ==============  ==========================  =====================================================
+Corner  Figures         Largest difference          Run
+======  ==============  ==========================  =====================================================
+SS      3,812           8.15 ps                     run 31's layout with the present views (record
+                                                    Liberty views against flat timing)
+TT      not compared                                run 31
+FF      7,356           6.19 ps                     run 31, with that run's views, whose clock-to-output
+                                                    tables took the mean of the late and early delays
+======  ==============  ==========================  =====================================================
+
+The direction of each kind of error at SS, model minus flat:
+
+===============================  =====  ======================  ===================================
+Figure                           Count  Model minus flat        Direction
+===============================  =====  ======================  ===================================
+Late arrival at an output        136    -0.66 to +3.11 ps       mostly pessimistic for setup
+Early arrival at an output       136    -7.88 to +1.46 ps       mostly pessimistic for hold
+Setup required time at an input  180    +1.12 to +1.72 ps       optimistic for setup
+Hold required time at an input   180    +0.30 to +0.79 ps       pessimistic for hold
+Setup slack of a hop             1,590  -2.58 to +1.19 ps       mostly pessimistic
+Hold slack of a hop              1,590  -8.15 to +1.92 ps       mostly pessimistic
+===============================  =====  ======================  ===================================
+
+The models are thus optimistic by at most 1.72 ps for setup and 1.92 ps for
+hold at SS. A flat analysis reads ``lrj_top.v`` and ``lrj_tile.v``, with the
+top's SPEF and the tile's SPEF read once under each tile instance. OpenSTA
+derates a hierarchical instance only through its leaf cells, so the
+constraints' line ``set_timing_derate -early 0.91 -cell_delay [get_cells
+u_tile_r*_c*]`` changes nothing in a flat OpenSTA session. A tool that passes
+an instance derate down to the cells inside must leave that line out of a
+flat analysis, or every early path inside the tiles is derated twice.
+
+Time the block flat instead of with the views in these cases:
+
+- A path into, out of or between tiles has less than 10 ps of slack by the
+  views.
+- The clock slew at the tile pins, or the tile's clock tree, differs from
+  what the views were written with (section Clock at the tile pins).
+- The timer is not OpenSTA, because the views were written and compared with
+  OpenSTA alone.
 
 Constraints
 -----------
 
 Each level has one constraint file per mode. Both modes use a setup
-uncertainty of 33 ps, a hold uncertainty of 8 ps and a derate of 5% early and
-late on cells and nets, and both time port delays from the mean clock arrival
-at the registers.
+uncertainty of 33 ps, a hold uncertainty of 8 ps and a derate of 0.95 early
+and 1.05 late on cells and nets, with the tile instances' early cell derate
+of 0.91 at the top. Every input is driven by a BUFx4_ASAP7_75t_R and every
+output drives 10 fF. Port delays count from the mean clock arrival, and every
+minimum delay is 0.
 
-=====  =================================  ================================  =======  ====================================
-Mode   File                               Clocks                            scan_en  Ports
-=====  =================================  ================================  =======  ====================================
-func   ``constraints/lrj_top.func.sdc``   ``clk`` 1.111 ns, ``hclk`` 5 ns   0        streams 500 ps in, ``jet_*`` 445 ps
-                                                                                     out, AHB-Lite 2.25 ns in and out
-shift  ``constraints/lrj_top.shift.sdc``  ``clk`` and ``hclk`` 10 ns        1        every port 2.0 ns in and out
-=====  =================================  ================================  =======  ====================================
+=====  ===========================  ========================  ============================================  ==================
+Mode   Clocks                       Held constant             Ports                                         Delay
+=====  ===========================  ========================  ============================================  ==================
+func   ``clk`` 1.111 ns,            ``scan_en`` 0             ``cons0_*``, ``cons1_*``, ``rst_n``,          500 ps in
+       ``hclk`` 5 ns                                          ``scan_in``
+func                                                          ``jet_*``, ``scan_out``                       445 ps out
+func                                                          AHB-Lite ports, ``hresetn``, ``hscan_in``,    2.25 ns in and out
+                                                              ``hscan_out``
+shift  ``clk`` and ``hclk`` 10 ns   ``scan_en`` 1,            every port                                    2.0 ns in and out
+                                    ``hresetn`` 1
+=====  ===========================  ========================  ============================================  ==================
 
-In functional mode ``rst_n`` takes the budget of the stream ports (500 ps) and
-``hresetn`` that of the AHB-Lite ports (2.25 ns). Paths between ``clk`` and
-``hclk`` run only through the handshake synchronizers. They carry a maximum
-delay of 1.111 ns without clock latency and no hold check. The tile has the
-same two modes in ``constraints/lrj_tile.func.sdc`` and
-``constraints/lrj_tile.shift.sdc``.
+Paths between ``clk`` and ``hclk`` run only through the handshake
+synchronizers. In both modes they carry a maximum delay of 1.111 ns without
+clock latency and no hold check. The tile has the same two modes. Its
+functional mode sets the hop budgets of section Hops between tiles and a
+false path to ``scan_out``. Its shift mode keeps the hop budgets on the
+pass-through ports and gives the scan ports the budgets of section Scan.
+
+The timing of the top as handed off:
+
+======================  ===================  ===================  =====
+Figure                  Sign-off command     Flat timing          Run
+======================  ===================  ===================  =====
+Setup WNS, SS           +30.7 ps             +20.1 ps             31
+Hold WNS, FF            +0.9 ps              +0.9 ps              31
+======================  ===================  ===================  =====
+
+The sign-off command times the tiles by their views. The worst hold path at
+FF ends at the D pin of the lock-up latch ``scan_lockup_6`` in both modes
+(run 31). The tile alone met setup with +3.6 ps at SS and hold with +12.9 ps
+at FF (run 30).
+
+Resets
+------
+
+Each domain has its own synchronous, active-low reset, ``rst_n`` on ``clk``
+and ``hresetn`` on ``hclk``. No flop of the block has an asynchronous reset,
+because no ASAP7 scan flop has one, so each clock must run while its reset is
+asserted. The chip's reset controller must assert and deassert each reset in
+step with its own clock, within the input budget of its mode (500 ps for
+``rst_n`` and 2.25 ns for ``hresetn`` in functional mode).
+
+``rst_n`` is registered once in the top and reaches the tiles of a row one
+cycle per tile, like the streams. Each row's side of the output stage takes
+the ``rst_out_n`` of the row's last tile, so it leaves reset with that tile.
+``hresetn`` goes directly to the AHB-Lite address-phase and response
+registers, so the slave accepts a transfer in the first cycle after the
+reset. Only the copy of a reset that enters the other domain passes a
+synchronizer. The two resets may come in either order or overlap, and each
+leaves the other domain running. During scan shift ``hresetn`` must be held
+high, because the shift constraints hold it so.
+
+What each reset clears, the first cycle in which each port accepts again and
+the outcome of a request that meets a reset are given in Imbabura-LRJ
+interface, section Resets and section Concurrent events.
+
+Scan
+----
+
+The block has 16 core chains on ``clk`` and one fabric chain on ``hclk``. A
+core chain starts with a segment of west-column flops, passes a lock-up latch
+of the top, runs through the same-numbered chain of the six tiles of its row
+and ends with a segment of east-column flops. The fabric chain stays in the
+west column and never meets a core chain.
+
+==============  ================================  ======  ===================  ============================
+Chains          Ports                             Clock   Flops                Contents
+==============  ================================  ======  ===================  ============================
+Core 0 to 7     ``scan_in[7:0]``,                 clk     5,338 to 5,345       699 or 700 west, 6 x 734 or
+                ``scan_out[7:0]``                                              735 in row 0, 235 or 236 east
+Core 8 to 15    ``scan_in[15:8]``,                clk     5,338 to 5,346       the same through row 1
+                ``scan_out[15:8]``
+Fabric          ``hscan_in``, ``hscan_out``       hclk    187                  every ``hclk`` flop
+Tile            ``scan_in[7:0]``,                 clk     734 (chains 0 to 6)  5,873 flops in all
+                ``scan_out[7:0]``                         and 735 (chain 7)
+==============  ================================  ======  ===================  ============================
+
+A tile's chains are cut from its flops in order from south to north, and each
+runs in columns from west to east. The top's segments keep the flops of one
+clock branch together, take the branches from south to north, run in columns
+as wide as a branch's mean flop spacing and are then shortened by exchanging
+hops within each branch of up to 1,000 flops. Every scan flop is an SDFHx1,
+which has only an inverting output, so each flop inverts the shifted bit.
+
+==================================  ==========================  ============================================
+Lock-up latch (DLLx1_ASAP7_75t_R)   Place                       Clock
+==================================  ==========================  ============================================
+``scan_lockup_0`` to ``_7``         each tile, after the last   a leaf of the tile's clock tree
+in each tile                        flop, driving ``scan_out``
+``scan_lockup_0`` to ``_15``        the top, after each west    the net of the flop that feeds it (a leaf
+in the top                          segment                     that the tree builder chose in run 31)
+==================================  ==========================  ============================================
+
+Each latch is transparent while ``clk`` is low, so the bit is launched at the
+falling edge. That gives the next flop half a period of hold margin and costs
+half a period of setup.
+
+The chain lengths are those of the scan shift simulation, which passed
+through all 17 chains of the top's final netlists (run 31) and the 8 chains
+of the tile (run 30).
+
+Shift runs at 100 MHz on both clocks with ``scan_en`` high and ``hresetn``
+high. Every clock gate takes ``scan_en`` as its test enable, so the gates pass
+the clock during shift. At the tile, a scan output must reach its pin from
+5,000 to 5,600 ps after the mean clock, half a period after the rising edge
+through the latch, and a scan input allows the same window with 15 ps of pin
+matching on either side. The pass-through ports keep their functional hop
+budgets. Shift-mode timing of the top met with +906.5 ps of setup at SS and
++0.9 ps of hold at FF (run 31).
+
+Both modes hold ``scan_en`` constant, so its switching is not timed. It must
+be held low in functional operation, and a test program must let it settle
+between a change and the next ``clk`` edge. No capture-mode constraints or
+test patterns are part of the hand-off. In a flat functional analysis the 80
+hops from each tile's ``scan_out`` latch to the next tile's first SI pin are
+still timed, because the SDFH cells keep an unconditioned SI check whatever
+``scan_en`` is (record The scan_out false path in flat timing). They met
+with +30.1 ps of setup at SS in run 31, and a miss there would be false,
+because SI is deselected in functional mode.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and each level has its own grid.
+
+=====  ========  =========================================================================
+Level  Layer     Use
+=====  ========  =========================================================================
+Tile   M1, M2    rails along the standard-cell rows
+Tile   M5        vertical straps
+Tile   M6        horizontal straps (0.288 um at 4.32 um pitch), the tile's supply pins
+Top    M1 to M6  own grid in the west column, the east column and the channel
+Top    M7        vias from the M8 straps down to the tiles' M6 pins
+Top    M8        horizontal straps, 1.6 um wide in pairs 1.2 um apart, 25 um pitch
+Top    M9        vertical straps of the same size, the block's supply pins
+=====  ========  =========================================================================
+
+The chip must place each rail's bumps over the block at most 50 um apart, on
+M9 straps of that rail. Sign-off feeds the top at 88 VDD and 88 VSS points in
+four rows of 22, the VSS columns offset by 25 um, written from the top's grid
+by ``flow/lrj_top/bumps.tcl``.
+
+The tile's static IR drop is measured from its own M6 pins and the top's from
+the bumps to those pins. The two drops add, so the specification's 3% per rail
+is split into 1% for the tile and 2% for the top. Both are static at TT
+(0.70 V), with the activity of the benches' workload runs: 8.875 mW a tile
+and 110.6 mW for the whole block. The drop in the chip's own supply up to the
+bumps is not counted.
+
+=====  =====  ================  ================  ==========
+Level  Limit  VDD               VSS               Run
+=====  =====  ================  ================  ==========
+Tile   1%     0.249% (1.75 mV)  0.272% (1.90 mV)  30
+Top    2%     1.523% (10.7 mV)  1.289% (9.02 mV)  31
+Sum    3%     1.772%            1.561%            30 and 31
+=====  =====  ================  ================  ==========
+
+Registers
+---------
+
+The register block is an AHB-Lite slave on ``hclk`` with a 12-bit byte
+address, no wait states and OKAY on every transfer. HBURST and HPROT are not
+ports. The register map, the crossing of each register into the core domain
+and the outcome of every pair of requests that can meet on one register are
+given in Imbabura-LRJ interface, section Registers and section Concurrent
+events.
 
 Open items
 ----------
 
-- The first synthesis fixed K at 12. The RTL freeze fixed the tile outline
-  at 163.728 x 89.640 um and the top's at 1,068.768 x 186.84 um, which
-  replace the plan's 124 x 69 um and 790 x 148 um. The top's columns were
-  widened after the freeze, to an outline of 1,147.824 x 186.84 um.
-- Clock insertion and skew, utilization, IR drop and the match of the tile
-  Liberty against flat timing are not yet measured.
-- The file names of the final netlists and SPEF are set when the Makefile's
-  hand-off target lands.
-- An event whose streams both lose their last word stays open until the next
-  core reset, because the pairing window starts only at a last word.
+- In run 31 the top's share of the insertion to the tile pins and the spread
+  over those pins exceed their budgets (section Clock at the tile pins). The
+  insertion through the top stays within its limit, and flat timing meets
+  every hop (section Hops between tiles). The committed trunk balances the
+  tile pins and delays none of them, and its figures come from its own run.
+- The top's hold margin at FF is thin (section Constraints).
+- The views of the record Liberty views against flat timing were compared
+  with flat timing at SS only, on run 31's layout, whose repairs were timed
+  with the earlier views. TT has not been compared on any layout.
+- The tile's floorplan now adds the band registers to their group in name
+  order (record Repeatability of the tile's build). The tile of runs 30 and 31
+  is therefore no longer what the flow builds, and a rebuilt tile is closed
+  again in its own run.
+- An event whose two streams both lose their ``last`` word stays open until
+  the next core reset, because the pairing window starts only at a ``last``
+  word.
