@@ -42,5 +42,8 @@ set_output_delay {*}[at_mean_arrival clk] -min [expr {-$hop_earliest}] $hop_outp
 set_output_delay {*}[at_mean_arrival clk] -max [expr {1111 - $hop_latest}] [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival clk] -min [expr {-$hop_earliest}] [get_ports scan_out*]
 # scan_out leaves a lock-up latch that opens at the falling edge, and the next
-# tile reads it only through SI pins that scan_en deselects in this mode
+# tile's scan flops ignore SI while scan_en is low, which the four-state
+# reset runs show by driving every scan input unknown. The kit's SDFHx1 keeps
+# one SI check without condition, so flat timing at the top still times each
+# hop, where it meets (record The scan_out false path in flat timing).
 set_false_path -to [get_ports scan_out*]
