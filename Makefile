@@ -20,7 +20,7 @@ rtl_lrj_top := $(call rtl_files,design.json)
 
 session := flow/common/kit.tcl flow/common/session.tcl flow/common/checks.tcl flow/common/reports.tcl
 
-.PHONY: all tile top views ci ci-flow ci-early check-floorplan check-floorplan-top scan-sim units clean FORCE
+.PHONY: all tile top views ci ci-flow ci-early check-floorplan check-floorplan-top scan-sim units handoff clean FORCE
 all: tile top
 
 tile: build/lrj_tile/place.odb
