@@ -42,7 +42,7 @@ First review
        first and replace queued band jets.
      - Top bench case with these constituents. The 50 GeV jet appears exactly
        once.
-     - covered: top bench ``directed`` in run 31 (Sign-off from a clean
+     - covered by top bench ``directed`` in run 31 (Sign-off from a clean
        checkout), model test
    * - DR-2
      - Two 25 GeV constituents at phi 115 (sector 0) and 125 (sector 1).
@@ -55,7 +55,7 @@ First review
        depends on the axis (DR-4).
      - Top bench case with this pair gives one jet. The model test checks
        pairs near every edge for identical axes in both frames.
-     - covered: tile bench ``sectors`` in run 30, top bench ``directed`` in
+     - covered by tile bench ``sectors`` in run 30, top bench ``directed`` in
        run 31 (Sign-off from a clean checkout), model test
    * - DR-3
      - Band 240. X (100 GeV, phi 720) lies at equal distance from A and B
@@ -67,7 +67,7 @@ First review
        Shared constituents keep their relative order, and every tile breaks
        a tie the same way.
      - Top bench case with these three gives one 120 GeV jet.
-     - covered: top bench ``directed`` in run 31 (Sign-off from a clean
+     - covered by top bench ``directed`` in run 31 (Sign-off from a clean
        checkout), model test
    * - DR-4
      - Band 240, R 200. E (400 GeV, phi -150), D (10 GeV, phi 20) and J
@@ -79,7 +79,7 @@ First review
        carries that sector, and a merged row takes it from the harder row.
      - Top bench case with these three, in which J appears once. The model
        test compares against anti-kT over the full ring.
-     - covered: top bench ``directed`` in run 31 (Sign-off from a clean
+     - covered by top bench ``directed`` in run 31 (Sign-off from a clean
        checkout), model test
    * - DR-5
      - Band 240. Soft band constituents fill tile 2's buffer of K entries
@@ -91,8 +91,8 @@ First review
        band entry and arrival order is kept.
      - Tile bench case with this order checks the eviction in the summary's
        dropped count. Top bench case checks that the 100 GeV jet appears once.
-     - covered: tile bench ``directed`` in run 30 and top bench
-       ``directed`` in run 31 (Sign-off from a clean checkout), model test
+     - covered by tile bench ``directed`` in run 30 and top bench ``directed``
+       in run 31 (Sign-off from a clean checkout), model test
    * - DR-6
      - One constituent, K 16. Once it is finalized in step 1 every candidate
        is masked and reads 0xFFFF, all 136 tie, beam 0 wins and the stale row
@@ -104,7 +104,7 @@ First review
      - Tile bench cases with 0, 1 and K constituents, and one with saturated
        distances. Four-state reset simulation with no unknown on the jet
        outputs.
-     - covered: tile bench ``directed`` in run 30, and the four-state reset
+     - covered by tile bench ``directed`` in run 30, and the four-state reset
        check on the final netlists of runs 30 and 31 (Sign-off from a clean
        checkout)
    * - DR-7
@@ -118,7 +118,7 @@ First review
        144 + 17 K cycles (see R2-1).
      - Top bench worst-case run with 48 dense words per stream, band 240 and
        K jets per tile. ``latency_cycles`` must be at most 450.
-     - covered: top bench ``worst_case`` in run 31 (Sign-off from a clean
+     - covered by top bench ``worst_case`` in run 31 (Sign-off from a clean
        checkout), 289 cycles
    * - DR-8
      - ``hresetn`` is released synchronously and the manager starts a write in
@@ -131,7 +131,7 @@ First review
      - Top bench case with an AHB write and read in the first cycle after
        ``hresetn`` rises, and a stream word in the first cycle after ``rst_n``
        rises.
-     - covered: top bench ``core_reset`` and ``fabric_reset`` in run 31
+     - covered by top bench ``core_reset`` and ``fabric_reset`` in run 31
        (Sign-off from a clean checkout)
    * - DR-9
      - Shift mode at FF. The last scan flop of r0_c2 drives the first scan
@@ -144,17 +144,17 @@ First review
        chain segments and the tiles.
      - Sign-off timing in shift mode at the fast corner at both levels. Scan
        shift simulation through every chain of the routed top.
-     - covered: the sign-off command times shift mode at SS, TT and FF at
-       the tile (run 30, hold +12.9 ps at FF) and at the top, which times
-       each hop between tiles through the tile's Liberty views (run 31, hold
-       +0.9 ps at FF), and the scan shift passes through all 17 chains of
-       run 31's final netlists (85,626 flops), all in Sign-off from a clean
+     - covered. The sign-off command times shift mode at SS, TT and FF at the
+       tile (run 30, hold +12.9 ps at FF) and at the top, which times each hop
+       between tiles through the tile's Liberty views (run 31, hold +0.9 ps at
+       FF). The scan shift passes through all 17 chains of run 31's final
+       netlists (85,626 flops). Both runs are in Sign-off from a clean
        checkout. Shift mode has not been timed flat. In functional mode the
-       flat top still times all 80 hops between tiles, which the tile's
-       false path to ``scan_out`` leaves out, because the kit's scan flops
-       keep an SI check that ``scan_en`` held low does not disable. The hops
-       meet by +30.1 ps of setup at SS, so the exception hides no hop, but
-       it is not proved (The scan_out false path in flat timing)
+       flat top still times all 80 hops between tiles, which the tile's false
+       path to ``scan_out`` leaves out, because the kit's scan flops keep an SI
+       check that ``scan_en`` held low does not disable. The hops meet by +30.1
+       ps of setup at SS, so the exception hides no hop, but it is not proved
+       (record The scan_out false path in flat timing)
    * - DR-10
      - The plan's own stores need 4,584 flops before the 1,920 pipeline flops
        of the distance units. The tile has about 7,000 flops and 33,000 cells
@@ -165,10 +165,10 @@ First review
        whose cell count comes nearest 26,000.
      - First synthesis run, recording the cell count per unit and the chosen
        K.
-     - covered: run 1 (First synthesis and the choice of K) chose K = 12, the
+     - covered. Run 1 (First synthesis and the choice of K) chose K = 12, the
        lowest value allowed. The tile still synthesizes to 47,264 cells in a
-       163.7 x 89.6 um outline (run 30, Sign-off from a clean checkout), so
-       the cell estimate stays open
+       163.7 x 89.6 um outline (run 30, Sign-off from a clean checkout), so the
+       cell estimate stays open
    * - DR-11
      - A three-cycle core reset during a jet burst. The output stage leaves
        reset before the reset wave reaches c5, takes the old jets and summary
@@ -178,7 +178,7 @@ First review
        ``rst_out_n``.
      - Top bench case with a short core reset in mid-traffic followed by
        clean events.
-     - covered: top bench ``core_reset`` in run 31 (Sign-off from a clean
+     - covered by top bench ``core_reset`` in run 31 (Sign-off from a clean
        checkout)
    * - DR-12
      - Two constituents of pT 65535 at eta 300 merge. The saturated sum halves
@@ -187,7 +187,7 @@ First review
      - The reciprocal takes the unsaturated 17-bit sum. Only the stored pT
        saturates.
      - Tile bench case that merges saturated pT.
-     - covered: tile bench ``directed`` in run 30 and top bench ``directed``
+     - covered by tile bench ``directed`` in run 30 and top bench ``directed``
        in run 31 (Sign-off from a clean checkout)
    * - DR-13
      - An empty input slot padded with ones reads sector 15, so every tile of
@@ -197,7 +197,7 @@ First review
      - The framer clears and counts every input slot whose sector is 12 to 15.
      - Top bench case with sectors 12 to 15 in input slots, checking the
        SLOTS_CLEARED count.
-     - covered: top bench ``directed`` in run 31 (Sign-off from a clean
+     - covered by top bench ``directed`` in run 31 (Sign-off from a clean
        checkout)
    * - DR-14
      - The core was sized at 52% of the netlist area. Placement, repair and
@@ -207,8 +207,8 @@ First review
      - Utilization is measured on the placed and routed tile, and the core is
        sized from 1.15 times the scan netlist's cell area.
      - Utilization script on the final tile database.
-     - covered: 52.20% on the routed tile of run 30, by the utilization
-       check and the sign-off command (Sign-off from a clean checkout)
+     - covered, 52.20% on the routed tile of run 30, by the utilization check
+       and the sign-off command (Sign-off from a clean checkout)
    * - DR-15
      - 80 ps of skew in the tile and 20 ps between tile clock pins use the
        whole 100 ps through the top, which leaves nothing for the top's own
@@ -217,11 +217,11 @@ First review
      - Tile skew at most 70 ps, tile clock pins matched to 15 ps, and 15 ps
        left for the top's own registers.
      - Clock insertion and skew scripts at the tile and through the top.
-     - covered: the tile has 220.9 ps and 59.5 ps at SS (run 30), and
-       through the top the clock check gives 520.0 ps and 82.3 ps at SS over
-       all 85,551 registers (run 31), both in Sign-off from a clean checkout.
-       The tile clock pins are matched to 25.4 ps, not 15 ps (runs 28 and
-       29, Top clock trunk and routing), and the skew still meets 100 ps
+     - covered. The tile has 220.9 ps and 59.5 ps at SS (run 30), and through
+       the top the clock check gives 520.0 ps and 82.3 ps at SS over all 85,551
+       registers (run 31), both in Sign-off from a clean checkout. The tile
+       clock pins are matched to 25.4 ps, not 15 ps (runs 28 and 29, Top clock
+       trunk and routing), and the skew still meets 100 ps
 
 Second review
 -------------
@@ -249,7 +249,7 @@ specification.
      - Row FIFOs of 64 words. The latency budget counts 50 cycles of drain,
        for 144 + 17 K cycles in all (348 at K = 12).
      - Top bench worst-case run.
-     - covered: top bench ``worst_case`` in run 31 (Sign-off from a clean
+     - covered by top bench ``worst_case`` in run 31 (Sign-off from a clean
        checkout)
    * - R2-2
      - A core reset that ends between the two streams' last words of an
@@ -260,7 +260,7 @@ specification.
        word does not arrive within it is aborted as unpaired, so the partial
        event after the reset is discarded and the events after it are clean.
      - Top bench core reset run.
-     - covered: top bench ``core_reset`` in run 31 (Sign-off from a clean
+     - covered by top bench ``core_reset`` in run 31 (Sign-off from a clean
        checkout)
    * - R2-3
      - The minimum event spacing had no reference point, so a trailer could
@@ -270,7 +270,7 @@ specification.
        event closes at the later of its two last words. An event that closes
        sooner is aborted and counted as early.
      - Top bench case with an early event.
-     - covered: top bench ``misaligned`` in run 31 (Sign-off from a clean
+     - covered by top bench ``misaligned`` in run 31 (Sign-off from a clean
        checkout)
    * - R2-4
      - A fabric reset that is pipelined inside the register block loses an
@@ -279,7 +279,7 @@ specification.
      - The AHB address-phase and response registers take ``hresetn``
        directly.
      - Top bench DR-8 case.
-     - covered: top bench ``fabric_reset`` in run 31 (Sign-off from a clean
+     - covered by top bench ``fabric_reset`` in run 31 (Sign-off from a clean
        checkout)
 
 Not reviewed

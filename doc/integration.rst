@@ -155,8 +155,8 @@ every tile pin alike until the tiles' window met the west column, and left the
 lock-up latches on leaves that the tree builder chose.
 
 The constraints drive ``clk`` and ``hclk`` from a BUFx4_ASAP7_75t_R, as every
-input. The mean clock arrival over all registers, which the port budgets
-count from, measured by the sign-off command on run 31:
+input. The port budgets count from the mean clock arrival over all registers,
+which the sign-off command measured on run 31 as follows.
 
 ======  ========  ========  ========
 Clock   SS        TT        FF
@@ -165,9 +165,9 @@ clk     459.5 ps  363.2 ps  311.8 ps
 hclk    114.0 ps  85.1 ps   69.4 ps
 ======  ========  ========  ========
 
-The insertion and skew over every ``clk`` register, by the project's clock
-check (each arrival taken midway between its early and late figures, so
-without the 5% derate):
+The project's clock check gives the insertion and skew over every ``clk``
+register. It takes each arrival midway between its early and late figures,
+so without the 5% derate.
 
 ================================  ======  ========  ========  =====
 Figure                            Limit   SS        FF        Run
@@ -186,23 +186,19 @@ pin. Its neighbour's clock pin arrives within 15 ps of its own (``pin_match``
 in the tile's constraints), the clock slew at the pin is 20 ps at SS, 15 ps at
 TT and 13 ps at FF (``flow/views.tcl``), and its own insertion is that of its
 views (min and max clock tree path). The top's share of the insertion is
-budgeted at 245 ps, the whole limit of 595 ps less the tile's 350 ps. Measured
-on run 31, with arrivals midway between early and late:
+budgeted at 245 ps, the whole limit of 595 ps less the tile's 350 ps. The
+figures below take each arrival midway between early and late.
 
-===========================================  =======  ================  ================  ================
-Figure                                       Budget   SS                TT                FF
-===========================================  =======  ================  ================  ================
-Arrival at the twelve tile clock pins        245 ps   274.2 to 298.9    218.3 to 240.0    188.6 to 208.1
-                                                      ps (run 31)       ps (run 31)       ps (run 31)
-Spread over the twelve pins                  15 ps    24.7 ps (run 31)  21.7 ps (run 31)  19.5 ps (run 31)
-Most a pin arrives after its west neighbour  15 ps    11.1 ps (run 31)  9.2 ps (run 31)   7.9 ps (run 31)
-Most a pin arrives before its west           15 ps    20.4 ps (run 31)  17.7 ps (run 31)  15.7 ps (run 31)
-neighbour
-Clock slew at the pins                       see      20.6 to 21.1 ps   15.5 to 16.1 ps   13.2 to 13.8 ps
-                                             above    (run 31)          (run 31)          (run 31)
-Insertion inside the tile, from the views             171.8 to 225.6    132.1 to 176.1    110.8 to 148.8
-                                                      ps (run 30)       ps (run 30)       ps (run 30)
-===========================================  =======  ================  ================  ================
+=============================================  ===========  ==============  ==============  ==============  ===
+Figure                                         Budget (ps)  SS (ps)         TT (ps)         FF (ps)         Run
+=============================================  ===========  ==============  ==============  ==============  ===
+Arrival at the twelve tile clock pins          245          274.2 to 298.9  218.3 to 240.0  188.6 to 208.1  31
+Spread over the twelve pins                    15           24.7            21.7            19.5            31
+Most a pin arrives after its west neighbour    15           11.1            9.2             7.9             31
+Most a pin arrives before its west neighbour   15           20.4            17.7            15.7            31
+Clock slew at the pins                         see above    20.6 to 21.1    15.5 to 16.1    13.2 to 13.8    31
+Insertion inside the tile, from the views                   171.8 to 225.6  132.1 to 176.1  110.8 to 148.8  30
+=============================================  ===========  ==============  ==============  ==============  ===
 
 The pins that arrive more than 15 ps before their west neighbour are those of
 c5 in both rows. The SS and FF arrivals come from the flat sessions of the
@@ -210,7 +206,7 @@ project's clock check. The TT column and the slews were read in a timing
 session of run 31's top with the tile views of each corner.
 
 The top's own registers must fall inside the window of the tiles' registers,
-because the skew limit counts all of them. Measured on run 31, against the
+because the skew limit counts all of them. In run 31, measured against the
 mean of the tiles' registers:
 
 ================================================  ========================  ========================
@@ -219,9 +215,7 @@ Registers                                         SS                        FF
 Tiles (70,572)                                    449.6 to 520.0 ps,        300.8 to 354.1 ps,
                                                   mean 489.6 ps             mean 329.5 ps
 West column (11,157)                              mean 40.2 ps earlier      mean 23.2 ps earlier
-                                                  (run 31)                  (run 31)
 East column (3,822)                               mean 0.9 ps earlier       mean 1.9 ps earlier
-                                                  (run 31)                  (run 31)
 ================================================  ========================  ========================
 
 Fabric clock
@@ -318,7 +312,7 @@ FF      7,356           6.19 ps                     run 31, with that run's view
                                                     tables took the mean of the late and early delays
 ======  ==============  ==========================  =====================================================
 
-The direction of each kind of error at SS, model minus flat:
+The direction of each kind of error at SS is given as model minus flat.
 
 ===============================  =====  ======================  ===================================
 Figure                           Count  Model minus flat        Direction

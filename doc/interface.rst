@@ -37,8 +37,8 @@ hwrite             in    1      hclk    write
 hsize              in    3      hclk    transfer size
 hwdata             in    32     hclk    write data
 hready             in    1      hclk    previous transfer complete
-hreadyout          out   1      hclk    always 1: no wait states
-hresp              out   1      hclk    always 0: OKAY
+hreadyout          out   1      hclk    always 1, no wait states
+hresp              out   1      hclk    always 0, OKAY
 hrdata             out   32     hclk    read data
 hscan_in           in    1      hclk    fabric scan chain input
 hscan_out          out   1      hclk    fabric scan chain output
@@ -100,7 +100,7 @@ than 2 (word) are ignored, and reads return the whole word. Bits outside a
 register's field are ignored by a write and read as 0. An unmapped address
 reads 0 and ignores writes, and so do writes to the read-only registers.
 Every transfer completes with OKAY and no wait state. A read has no side
-effect: no register clears on a read.
+effect, and no register clears on a read.
 
 =======  ===============  ====  ==========  ================================================
 Offset   Name             Type  Reset       Contents
@@ -144,13 +144,13 @@ behind it is in reset.
 
 Core reset (``rst_n`` low) empties the framer, the row FIFOs, the tiles and
 the output stage, and clears the event number and the status counters. The
-core domain's copy of the configuration is not cleared: it holds the values
+core domain's copy of the configuration is not cleared and holds the values
 last written. ``jet_valid`` is low from the third rising edge of ``clk``
 after ``rst_n`` is sampled low, because the reset reaches the output stage
 through two registers, and stays low until the first jet or trailer of a new
-event. Up to that cycle ``jet_*`` may still carry words of the event that the
-reset cut, and those words are correct. The stream ports accept a word at the first rising
-edge of ``clk`` at which ``rst_n`` is sampled high. The reset reaches the
+event. Up to that cycle ``jet_*`` may still carry words of the event that
+the reset cut, and those words are correct. The stream ports accept a word at
+the first rising edge of ``clk`` at which ``rst_n`` is sampled high. The reset reaches the
 tiles of a row one cycle per tile, and the output stage's side of each row
 leaves reset together with the last tile of that row, so words that follow
 the reset wave always find the logic out of reset.
@@ -158,9 +158,9 @@ the reset wave always find the logic out of reset.
 The fabric domain works on through a core reset. Transfers complete, the RW
 registers keep their values, and a write made during the reset reaches the
 core copy, because the copy and its handshake take only the fabric reset.
-The status registers read the latest snapshot that has arrived: the counts
-from before the reset until a snapshot taken in or after it arrives, within
-16 ``hclk`` cycles. The status handshake also takes only the fabric reset, so
+The status registers read the latest snapshot that has arrived, so they show
+the counts from before the reset until a snapshot taken in or after it
+arrives, within 16 ``hclk`` cycles. The status handshake also takes only the fabric reset, so
 a core reset never cuts a snapshot in flight.
 
 Fabric reset (``hresetn`` low) returns the RW registers to their reset values
@@ -187,34 +187,38 @@ Concurrent events
 =====================================================  ===================================================
 Case                                                   Outcome
 =====================================================  ===================================================
-AHB write to a parameter as a header takes it          the header keeps the old value; see Registers
+AHB write to a parameter as a header takes it          the header keeps the old value (section
+                                                       Registers)
 Register write during an event                         the event keeps the configuration of its header
-Second write while a configuration copy crosses        sent after it; the last written value arrives
+Second write while a configuration copy crosses        sent after it, so the last written value arrives
 Read in the data phase of a write to that register     the written value
-AHB write and a hardware update on one register        cannot meet: a write to a status register or to ID
-                                                       is ignored
-Status read while a flag or counter is set             the count goes on; no register clears on a read
-Status read while a counter moves                      value before or after the change; see Registers
+AHB write and a hardware update on one register        cannot meet, because a write to a status register
+                                                       or to ID is ignored
+Status read while a flag or counter is set             the count goes on, because no register clears on
+                                                       a read
+Status read while a counter moves                      value before or after the change (section
+                                                       Registers)
 Words on both streams in one cycle                     stream 0's word comes first in both rows
-Both streams' ``last`` words in one cycle              a normal close; stream 0's word comes first
-Second ``last`` more than ``T_PAIR`` after the first   abort trailer, counted as unpaired; the late
+Both streams' ``last`` words in one cycle              a normal close, with stream 0's word first
+Second ``last`` more than ``T_PAIR`` after the first   abort trailer, counted as unpaired, and the late
                                                        stream's words go to the next event
 An extra ``last`` on one stream                        that stream's later words in the event are dropped
                                                        as misaligned
-Close within ``T_EVENT`` of the last accepted close    abort trailer, counted as early; no output
+Close within ``T_EVENT`` of the last accepted close    abort trailer, counted as early, and no output
 A copy finds more than 62 words in its row FIFO        counting the words written before it in the same
                                                        cycle, the copy is dropped and counted (STATUS bit
-                                                       3); the trailer always finds room
+                                                       3), and the trailer always finds room
 A header finds more than 62 words in a row FIFO        the event is left out of both rows, with no output
-                                                       and no trailer; its words count as dropped, and the
+                                                       and no trailer. Its words count as dropped, and the
                                                        event still counts as accepted, early or unpaired
 A tile's jet meets an occupied jet slot                the tile waits for the next free cycle
-Both rows' jets reach the output stage in one cycle    taken in turn; the order within an event is free
+Both rows' jets reach the output stage in one cycle    taken in turn, and the order within an event is
+                                                       free
 A summary heads one row and a jet the other            both are taken in the same cycle
-Core reset while a copy or a snapshot crosses          the configuration copy reaches the core copy; the
-                                                       snapshot arrives with the counts from before the
-                                                       reset
+Core reset while a copy or a snapshot crosses          the configuration copy reaches the core copy, and
+                                                       the snapshot arrives with the counts from before
+                                                       the reset
 Fabric reset at the end of a write's data phase        the write is lost
 Header while a fabric reset crosses to the core        the header takes the old or the reset values
-Core and fabric resets together, in either order       each resets its own domain; the order is free
+Core and fabric resets together, in either order       each resets its own domain, and the order is free
 =====================================================  ===================================================

@@ -507,14 +507,14 @@ into the row and 5 more hops to its last tile, 17 K + 10 cycles in the last
 tile with its four band jets, up to 25 cycles for the band jets and summaries
 of the tiles further west to pass, and up to 50 cycles for the output stage.
 That is ``144 + 17 K`` cycles, 348 at K = 12 and 416 at K = 16, against the
-limit of 450. Within that budget the trailer's cycle is exact: it follows from
-the cycles of the input words and from the configuration that the event's
-header takes, by the rules below. Cycles are counted at rising edges of
+limit of 450. Within that budget the trailer's cycle is exact. It follows
+from the cycles of the input words and from the configuration that the
+event's header takes, by the rules below. Cycles are counted at rising edges of
 ``clk``, and an input word belongs to the cycle of the edge that samples it.
 
 - Framer. A row word is written into its row FIFO in the cycle after the
-  input cycle that it comes from: the header after the event's first word,
-  each copy after its input word, and the trailer after the close (the cycle
+  input cycle that it comes from. For the header that is the event's first
+  word, for a copy its input word, and for the trailer the close (the cycle
   of the later ``last`` word, or ``T_PAIR`` cycles after the first one). Words
   written in one cycle go in the order header, stream 0, stream 1, trailer.
   The FIFO passes one word a cycle, so a word written in cycle ``w`` is on the
@@ -548,14 +548,14 @@ checks it for every event that no core reset cuts.
 Planned size
 ------------
 
-The design is sized at K = 12, the lowest value of the accepted range. The
-tables below give the cells of each unit at that K as ``flow/units.tcl``
-counts them on the frozen RTL (run record Planned size). It maps every
-module on its own with the flow's synthesis settings. The flow's flat
-synthesis of a whole level differs from the sum, because it optimizes across
-the units' boundaries and adds tie cells and port buffers. The rows for the
-whole level give that flat count (runs 1, 30 and 31). The tile's counts from
-the first synthesis (run 1) are given beside those of the frozen RTL.
+The design is sized at K = 12, the lowest value of the accepted range.
+``flow/units.tcl`` maps every module on its own with the flow's synthesis
+settings. Its counts of each unit at that K are given for the frozen RTL
+(record Planned size) and, for the tile, for the first synthesis (run 1).
+The flat synthesis of a whole level differs from the sum of its units,
+because it optimizes across their boundaries and adds tie cells and port
+buffers. The rows for the whole level give that flat count (runs 1, 30 and
+31).
 
 ======================  ======================  ==========  ==========
 Tile unit               Module                  Run 1       Frozen RTL
@@ -601,21 +601,19 @@ Top's own   14,000    29,359       38,873   2.777
 All levels  326,000   596,527      702,929  2.156
 ==========  ========  ===========  =======  =================
 
-The requirements estimate about 26,000 cells per tile and 14,000 in the top,
-about 326,000 placed in all. The design places 702,929, which is 2.156 times
-the estimate. Two choices make most of the difference. In the tile, twelve
-distance units work in parallel, one for each column of the working array,
-so that the merged row is compared with every column within the five cycles
-of the step's distance phase. Each unit holds two 11-bit squares, the 21-bit
-conversion to the distance code and an 11 by 11-bit mantissa product, about
-1,730 cells, and the twelve make up 42% of the sum of the tile's units. The
-estimate was made before the arithmetic was fixed bit for bit. In the top,
-the framer has a 64-word FIFO of 80 bits for each row, sized to hold the
-worst-case event given under Framer and sequencer, which a 32-word FIFO
-could not. These two FIFOs take 10,240 flops and the output stage's two
-32-word FIFOs of 64 bits another 4,096, of the top's 15,150 flops.
-Placement, the clock tree and repair then add 8,074 cells to the tile and
-9,514 to the top, 98% of them buffers.
+The design places 2.156 times the requirements' estimate, and two choices make
+most of the difference. In the tile, twelve distance units work in parallel,
+one for each column of the working array, so that the merged row is compared
+with every column within the five cycles of the step's distance phase. Each
+unit holds two 11-bit squares, the 21-bit conversion to the distance code and
+an 11 by 11-bit mantissa product, about 1,730 cells, and the twelve make up
+42% of the sum of the tile's units. The estimate was made before the
+arithmetic was fixed bit for bit. In the top, the framer has a 64-word FIFO of
+80 bits for each row, sized to hold the worst-case event given under Framer
+and sequencer, which a 32-word FIFO could not. These two FIFOs take 10,240
+flops and the output stage's two 32-word FIFOs of 64 bits another 4,096, of
+the top's 15,150 flops. Placement, the clock tree and repair then add 8,074
+cells to the tile and 9,514 to the top, 98% of them buffers.
 
 Nothing is padded to reach a size and no function is cut to approach the
 estimate. Area recovery is left to a later release. Fewer distance units,
@@ -628,14 +626,13 @@ without buffers and ties, and the sign-off command allows 1.5 times that.
 The tile's 47,250 and the top's 29,166 such cells pass (runs 30 and 31). The
 top's count lies 4.2% above its planned figure, which stays as locked.
 
-The planned placed size is that of runs 30 and 31: 55,338 cells per tile,
-38,873 of the top's own and 702,929 at all levels. Each count must lie within
-2% of its plan either way, and every cell must be placed. Rebuilds of the
-frozen RTL placed 55,076 to 55,355 cells in a tile (runs 12, 14, 27 and 30)
-and 38,873 to 38,876 in the top (runs 28, 29 and 31), a spread of 0.5% at
-most, while one distance unit more or less moves the tile by about 3%. The
-project's own check ``cells`` holds the final databases to these bands and
-prints the requirements' estimate beside the plan.
+The placed counts of runs 30 and 31 in the table above are the planned placed
+size. Each count must lie within 2% of its plan either way, and every cell
+must be placed. Rebuilds of the frozen RTL placed 55,076 to 55,355 cells in a
+tile (runs 12, 14, 27 and 30) and 38,873 to 38,876 in the top (runs 28, 29 and
+31), a spread of 0.5% at most, while one distance unit more or less moves the
+tile by about 3%. The project's own check ``cells`` holds the final databases
+to these bands and prints the requirements' estimate beside the plan.
 
 RTL freeze
 ----------

@@ -1,17 +1,3 @@
-# Hand-off of both levels to the chip team, in one folder with a manifest.
-#
-# It copies what the sign-off runs judged and rebuilds nothing: no source below
-# is a prerequisite, so run `make signoff` first. Before copying, each database,
-# view and SDC must have the sha256 that its sign-off report recorded, and each
-# netlist must be the one that sign-off exported from the judged database. The
-# folder is made as HANDOFF_DIR.partial and takes its name once the own check
-# (scripts/handoff_check.py) has passed and the manifest is written.
-#
-# SPEF: the hand-off takes the sign-off runs' extraction, the one that was
-# signed off, rather than extracting each corner again: ASAP7 has one set of
-# rules (rcx_patterns.rules, no per-corner sets), so sign-off's SS, TT and FF
-# are one extraction, with the kit's via resistances, and an extraction here
-# would repeat it (the flow's final.spef equals it but for its date).
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TILE_FINAL ?= build/lrj_tile/final
 HANDOFF_TILE_VIEWS ?= build/lrj_tile/views
@@ -20,10 +6,11 @@ HANDOFF_TILE_SIGNOFF ?= build/signoff/lrj_tile.full
 HANDOFF_TOP_SIGNOFF ?= build/signoff/lrj_top.full
 HANDOFF_SDC_DIR ?= constraints
 HANDOFF_MODES ?= func shift
-# sign-off's extraction corners for ASAP7, as in its parasitics folder
+# ASAP7 has one extraction rule set, so the SPEF of every corner is taken from
+# sign-off's parasitics folder rather than extracted again
 HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_TILES ?= 12
-# the run that made the databases, as runs/index.rst numbers it; default the commit
+# run number from the table of runs, else the commit
 HANDOFF_RUN ?= $(shell git rev-parse --short HEAD)
 # sign-off verdicts that may be handed off
 HANDOFF_VERDICTS ?= PASS
@@ -31,13 +18,13 @@ HANDOFF_VERDICTS ?= PASS
 handoff_out = $(patsubst %/,%,$(HANDOFF_DIR))
 handoff_new = $(handoff_out).partial
 
-# the sha256 that a sign-off report recorded for an input, by its path in the project
+# sha256 recorded by a sign-off report
 handoff_recorded = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], "none"))' $(1)/report.json $(2) 2>/dev/null
 handoff_signed = [[ "$$($(call handoff_recorded,$(1),$(2)))" == "$$(sha256sum < $(3) | cut -c1-64)" ]] \
   || { echo "handoff: $(3) is not the $(2) that $(1) judged"; bad=1; };
 handoff_verdict = verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1)/report.json 2>/dev/null) || verdict=unreadable; \
   [[ " $(HANDOFF_VERDICTS) " == *" $$verdict "* ]] || { echo "handoff: $(1) says $$verdict, not $(HANDOFF_VERDICTS)"; bad=1; };
-# file pairs: the path that the report records, the file handed off
+# recorded path and handed-off file
 handoff_tile_signed = build/lrj_tile/final/final.odb:$(HANDOFF_TILE_FINAL)/final.odb \
   build/lrj_tile/final/final.gds:$(HANDOFF_TILE_FINAL)/final.gds \
   $(foreach mode,$(HANDOFF_MODES),constraints/lrj_tile.$(mode).sdc:$(HANDOFF_SDC_DIR)/lrj_tile.$(mode).sdc)
@@ -50,6 +37,8 @@ handoff_top_signed = build/lrj_top/final/final.odb:$(HANDOFF_TOP_FINAL)/final.od
   $(foreach mode,$(HANDOFF_MODES),constraints/lrj_top.$(mode).sdc:$(HANDOFF_SDC_DIR)/lrj_top.$(mode).sdc)
 handoff_pairs = $(foreach pair,$(2),$(call handoff_signed,$(1),$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))
 
+# Nothing is rebuilt and no source is a prerequisite, so make signoff must run
+# first. Every file must be the one that sign-off judged.
 handoff:
 	$(if $(handoff_out),,$(error HANDOFF_DIR is empty))
 	@for dir in $(handoff_out) $(handoff_new); do \
@@ -82,14 +71,9 @@ handoff:
 	cd $(handoff_new) && $(KLAYOUT_PYTHON) $(CURDIR)/scripts/handoff_check.py --tiles $(HANDOFF_TILES) \
 	  lrj_tile/lrj_tile.gds lrj_top/lrj_top.gds lrj_tile/lrj_tile.v lrj_top/lrj_top.v 2>&1 | tee handoff_check.log
 
-# The SDC above counts port budgets from the mean clock arrival through a
-# helper that the chip team does not have. Each level, mode and corner
-# therefore also gets the constraints as OpenROAD holds them after reading
-# that SDC on the final database and that corner's SPEF, written out by
-# write_sdc with the register nearest the mean as reference pin, and read back
-# by a fresh sta. Each file carries its own corner's arrival, because that
-# register moves between corners (the top of run 31 in func mode: the one
-# chosen at FF sits 8.4 ps from the SS mean).
+# The SDC above needs a sign-off helper that the chip team lacks, so each
+# level, mode and corner also gets the SDC as OpenROAD resolves it. The
+# reference register moves between corners, hence one file per corner.
 	for level in lrj_tile lrj_top; do \
 	  final=$$([[ $$level == lrj_tile ]] && echo $(HANDOFF_TILE_FINAL) || echo $(HANDOFF_TOP_FINAL)); \
 	  for mode in $(HANDOFF_MODES); do \

@@ -1,28 +1,64 @@
-Hand-off folder (make handoff)
-==============================
+Hand-off folder
+===============
 
-``make handoff`` (mk/handoff.mk) puts every hand-off view of both levels into
-``build/handoff/`` with a ``MANIFEST``. It copies the files that the sign-off
-runs judged and rebuilds nothing. None of its sources is a prerequisite, so
-run ``make signoff`` first. Before it copies anything, it checks both sign-off
-verdicts (PASS). It also checks the sha256 of each final database and GDS, of
-the tile's LEF and Liberty, of the tile's sign-off report and of each SDC
-against the checksum that the sign-off reports recorded. Each final netlist
-must also be byte for byte the one that sign-off exported from the judged
-database.
+``make handoff`` (mk/handoff.mk) copies the files that the sign-off runs
+judged into ``build/handoff/`` with a ``MANIFEST`` and rebuilds nothing. None
+of its sources is a prerequisite, so ``make signoff`` must run first. Before
+it copies anything, it requires both sign-off verdicts to be PASS, and each
+final database and GDS, the tile's LEF and Liberty, the tile's sign-off
+report and each SDC to have the sha256 that the sign-off reports recorded.
+Each final netlist must also be byte for byte the one that sign-off exported
+from the judged database. The folder is built as ``build/handoff.partial``
+and checked by ``scripts/handoff_check.py``, and only when the check passes
+is the manifest written and the folder renamed.
 
-The folder is built as ``build/handoff.partial``.
-``scripts/handoff_check.py`` then checks the copies. Only if the check passes
-is the manifest written and the folder given its name. Every source is a
-variable: ``HANDOFF_TILE_FINAL``, ``HANDOFF_TILE_VIEWS``,
+Every source is a variable (``HANDOFF_TILE_FINAL``, ``HANDOFF_TILE_VIEWS``,
 ``HANDOFF_TOP_FINAL``, ``HANDOFF_TILE_SIGNOFF``, ``HANDOFF_TOP_SIGNOFF``,
-``HANDOFF_SDC_DIR``, and ``HANDOFF_DIR`` for the output. ``HANDOFF_RUN`` names
-the run in the manifest and defaults to the short commit.
+``HANDOFF_SDC_DIR``, and ``HANDOFF_DIR`` for the output). ``HANDOFF_RUN``
+names the run in the manifest and defaults to the short commit.
 
 SPEF comes from the sign-off runs (``parasitics/{SS,TT,FF}.spef``), because
 that extraction is the one that was signed off. ASAP7 has one rules set, so
 the three corners of a level are one file, and the flow's ``final.spef`` is
 the same apart from its date.
+
+In this record ``$W`` stands for a scratch folder outside the repository,
+``$S`` for ``$W/src`` and ``$B`` for the checkout's build folder.
+
+Refusal on the build folder
+---------------------------
+
+Commit 4dd5bc0 and a views build in build/ (20:43 to 20:46) rewrote the
+tile's SS and FF Liberty after the sign-off runs, and the same commit changed
+``constraints/lrj_top.{func,shift}.sdc``. On build/ the target therefore
+refuses::
+
+    $ make handoff HANDOFF_DIR=$W/live HANDOFF_TILE_FINAL=$B/lrj_tile/final ... (every source at build/)
+    handoff: $B/lrj_tile/views/lrj_tile_ss.lib is not the build/lrj_tile/views/lrj_tile_ss.lib that $B/signoff/lrj_top.full judged
+    handoff: $B/lrj_tile/views/lrj_tile_ff.lib is not the build/lrj_tile/views/lrj_tile_ff.lib that $B/signoff/lrj_top.full judged
+    handoff: constraints/lrj_top.func.sdc is not the constraints/lrj_top.func.sdc that $B/signoff/lrj_top.full judged
+    handoff: constraints/lrj_top.shift.sdc is not the constraints/lrj_top.shift.sdc that $B/signoff/lrj_top.full judged
+    handoff: not the files that sign-off judged; nothing handed off
+    make: *** [mk/handoff.mk:57: handoff] Error 1
+
+The target has no prerequisites, and ``make -n --debug=b handoff`` considers
+no file but ``handoff`` and no makefile to remake. Make was therefore run only
+with ``HANDOFF_DIR`` in ``$W``, and ``build/handoff`` was not written. The
+folder was made from copies in ``$S``:
+
+* the final databases, GDS and netlists, the sign-off reports, the SPEF and
+  the exported netlists, copied from build/ at 21:00. They match the reports.
+* the top's SDC files of commit 917cafb (``git show``).
+* the tile's SS and FF Liberty, written again in ``$W/old`` from the tile's
+  final database by ``flow/views.tcl`` and ``flow/views_liberty.py`` of commit
+  917cafb. These scripts are unchanged since ba994ce. The files came out byte
+  for byte the ones that the top's sign-off recorded (0da6fcdb..., 3707d90f...).
+
+Command::
+
+    make handoff HANDOFF_DIR=$W/out HANDOFF_TILE_FINAL=$S/lrj_tile/final HANDOFF_TILE_VIEWS=$S/lrj_tile/views \
+      HANDOFF_TOP_FINAL=$S/lrj_top/final HANDOFF_TILE_SIGNOFF=$S/signoff/lrj_tile.full \
+      HANDOFF_TOP_SIGNOFF=$S/signoff/lrj_top.full HANDOFF_SDC_DIR=$S/constraints HANDOFF_RUN='30 (tile) and 31 (top)'
 
 The folder
 ----------
@@ -49,9 +85,9 @@ handoff_check.log                              400  b810bc2689da  the own check'
 MANIFEST                                     2,492  (none)        header and sha256sum lines
 =================================  ===============  ============  =======================================
 
-The From column gives each file's default source. In this run, each file
-came from its copy in ``$S`` (see below). The folder holds 21 files and 981
-MB. These are the databases of runs 30 (tile) and 31 (top). In the folder,
+The From column gives each file's default source, and in this run each file
+came from its copy in ``$S``. The folder holds 21 files and 981 MB, from the
+databases of runs 30 (tile) and 31 (top). In the folder,
 ``sha256sum -c MANIFEST`` passes. The manifest's header::
 
     # lrj hand-off, made by make handoff at 2026-12-22T21:18:47Z
@@ -70,51 +106,14 @@ The own check in the target (32 s for the whole target)::
     netlist: lrj_tile (16 ports) from lrj_tile/lrj_tile.v; lrj_top instantiates it 12 times: u_tile_r0_c0 u_tile_r0_c1 u_tile_r0_c2 u_tile_r0_c3 u_tile_r0_c4 u_tile_r0_c5 u_tile_r1_c0 u_tile_r1_c1 u_tile_r1_c2 u_tile_r1_c3 u_tile_r1_c4 u_tile_r1_c5
     CHECK PASS
 
-How it was run
---------------
+Bad inputs to the own check
+---------------------------
 
-``$W`` is /var/cache/lrj/work/handoff, and ``$S`` is ``$W/src``. The target has
-no prerequisites. ``make -n --debug=b handoff`` considers no file but
-``handoff`` and no makefile to remake. So make was run only with
-``HANDOFF_DIR`` in ``$W``, and ``build/handoff`` was not written.
+Two bad inputs were made in ``$W/bad`` from the folder's copies by a scratch
+script outside the repository:
 
-While this work was under way, commit 4dd5bc0 and a views build in the shared
-build/ (20:43 to 20:46) rewrote the tile's SS and FF Liberty. The same commit
-changed ``constraints/lrj_top.{func,shift}.sdc``. On build/, the target
-therefore refuses::
-
-    $ make handoff HANDOFF_DIR=$W/live HANDOFF_TILE_FINAL=$B/lrj_tile/final ... (every source at build/)
-    handoff: $B/lrj_tile/views/lrj_tile_ss.lib is not the build/lrj_tile/views/lrj_tile_ss.lib that $B/signoff/lrj_top.full judged
-    handoff: $B/lrj_tile/views/lrj_tile_ff.lib is not the build/lrj_tile/views/lrj_tile_ff.lib that $B/signoff/lrj_top.full judged
-    handoff: constraints/lrj_top.func.sdc is not the constraints/lrj_top.func.sdc that $B/signoff/lrj_top.full judged
-    handoff: constraints/lrj_top.shift.sdc is not the constraints/lrj_top.shift.sdc that $B/signoff/lrj_top.full judged
-    handoff: not the files that sign-off judged; nothing handed off
-    make: *** [mk/handoff.mk:57: handoff] Error 1
-
-The folder above was therefore made from copies in ``$S``:
-
-* the final databases, GDS and netlists, the sign-off reports, the SPEF and
-  the exported netlists, copied from build/ at 21:00. They match the reports.
-* the top's SDC files of commit 917cafb (``git show``).
-* the tile's SS and FF Liberty, written again in ``$W/old`` from the tile's
-  final database by ``flow/views.tcl`` and ``flow/views_liberty.py`` of commit
-  917cafb. These scripts are unchanged since ba994ce. The files came out byte
-  for byte the ones that the top's sign-off recorded (0da6fcdb..., 3707d90f...).
-
-Command::
-
-    make handoff HANDOFF_DIR=$W/out HANDOFF_TILE_FINAL=$S/lrj_tile/final HANDOFF_TILE_VIEWS=$S/lrj_tile/views \
-      HANDOFF_TOP_FINAL=$S/lrj_top/final HANDOFF_TILE_SIGNOFF=$S/signoff/lrj_tile.full \
-      HANDOFF_TOP_SIGNOFF=$S/signoff/lrj_top.full HANDOFF_SDC_DIR=$S/constraints HANDOFF_RUN='30 (tile) and 31 (top)'
-
-The check on bad inputs
------------------------
-
-The bad inputs were made in ``$W/bad`` by ``$W/bad/make_bad.py`` from the
-folder's copies:
-
-* one M2 (20/0) shape of ``lrj_tile`` in the top's GDS moved 36 nm east:
-  ``path (0,356400;654912,356400) w=72 ... props={1=>VDD} -> path (144,356400;655056,356400) ...``
+* one M2 (20/0) shape of ``lrj_tile`` in the top's GDS moved 36 nm east
+  (``path (0,356400;654912,356400) w=72 ... props={1=>VDD} -> path (144,356400;655056,356400) ...``)
 * in the top's netlist, ``lrj_tile u_tile_r1_c5`` renamed to
   ``lrj_tile_v2 u_tile_r1_c5``.
 
@@ -145,39 +144,20 @@ Output::
     exit 1
 
 Given a source folder whose ``final.gds`` is the moved-shape GDS, the target
-stops before it copies anything, and it leaves no folder behind::
+stops before it copies anything and leaves no folder behind::
 
     handoff: $W/src_bad/lrj_top/final/final.gds is not the build/lrj_top/final/final.gds that $W/src/signoff/lrj_top.full judged
     handoff: not the files that sign-off judged; nothing handed off
     make: *** [mk/handoff.mk:57: handoff] Error 1
 
-Not run
--------
-
-* ``make handoff`` with its defaults, into build/handoff. It would now refuse
-  as shown above, until the top is rebuilt on the new views and SDC and signed
-  off again.
-* A failing own check inside the target. The sign-off guard stops every bad
-  source first, so the path that leaves ``HANDOFF_DIR.partial`` without a
-  manifest was only read, never run.
-* Any per-corner extraction (see the SPEF paragraph above), and any session
-  that reads the hand-off files together (LEF, Liberty, netlists, SPEF and SDC
-  in an STA).
-* The SDC files ``source /opt/signoff/sdc.tcl`` and call its
-  ``at_mean_arrival`` and OpenSTA's ``sta::`` commands. They cannot be read
-  outside OpenROAD or OpenSTA with that file. The hand-off does not carry it,
-  and it carries no SDC written out by ``write_sdc``.
-* The manifest's commit is the checkout's commit at hand-off time, not
-  necessarily the one that built the databases. ``HANDOFF_RUN`` names that run.
-
 Resolved SDC
 ------------
 
-The SDC files above count each port budget from the mean clock arrival
-through ``at_mean_arrival``, a helper that the chip team does not have. The
-target therefore also writes, beside each mode's SDC, one resolved SDC for
-every level, mode and sign-off corner (``lrj_tile.func.ss.sdc`` and so on, 12
-files). ``scripts/handoff_sdc.tcl`` runs twice for each of them:
+The SDC files count each port budget from the mean clock arrival through
+``at_mean_arrival``, a helper that the chip team does not have. The target
+therefore also writes one resolved SDC for every level, mode and sign-off
+corner beside each mode's SDC (``lrj_tile.func.ss.sdc`` and so on, 12 files).
+``scripts/handoff_sdc.tcl`` runs twice for each of them:
 
 * In OpenROAD it reads the kit's Liberty of the corner (and the tile's view
   of that corner for the top), the level's final database and the folder's
@@ -227,7 +207,7 @@ The clock gates in shift mode
 
 The first resolved shift files of the tile named other reference pins than
 the sign-off sessions had read (``timing/shift/CORNER/effective.sdc`` of the
-tile's sign-off run), at all three corners. In the session, only part of the
+tile's sign-off run), at all three corners. In the session only part of the
 tile's registers had a clock arrival in shift mode::
 
     PROBE func registers 5881 of 5881
@@ -236,13 +216,13 @@ tile's registers had a clock arrival in shift mode::
 The kit's clock gates (``ICGx1_ASAP7_75t_R``, 102 in the tile and 192 in the
 top) time the falling ``CLK`` to ``GCLK`` arc only
 ``when : "(ENA) + (!ENA * SE)"``. With ``scan_en`` held at 1 by case
-analysis, OpenSTA then loses the clock behind every gate, and the mean moves
-to that of the ungated registers. The script now reads each corner's
-sequential Liberty from a temporary copy without that condition, and it
-stops if a file has no such arc. The fresh ``sta`` still reads the kit's own
-files, because it only reads the constraints. The flow never times shift
-mode, so its own sessions are not affected, and in func mode the condition
-changes nothing (the same pins before and after).
+analysis, OpenSTA loses the clock behind every gate, and the mean moves to
+that of the ungated registers. The script now reads each corner's sequential
+Liberty from a temporary copy without that condition, and it stops if a file
+has no such arc. The fresh ``sta`` still reads the kit's own files, because
+it only reads the constraints. The flow never times shift mode, so its own
+sessions are not affected, and in func mode the condition changes nothing
+(the same pins before and after).
 
 ==================================  ==========================  ==========================
 Tile, shift, SS                     kit's sequential Liberty    copy without the condition
@@ -263,13 +243,13 @@ and the top with those of 17:46.
 The run
 ~~~~~~~
 
-In this section ``$W`` is /var/cache/lrj/work/handoff2, and ``$S`` is
-``$W/src``, a copy of the earlier ``$S`` made by ``cp -a``. The target was
-run on it with ``THREADS=2`` and ``HANDOFF_DIR=$W/out``, and every other
-variable as in the command above. It took 11 min 13 s, against 32 s without the
-resolved SDC. Each OpenROAD session took 30 to 38 s and 1.2 GB for the tile,
-and 52 to 67 s and 1.8 GB for the top. The folder holds 33 files and 938 MB,
-and ``sha256sum -c MANIFEST`` passes. From the manifest and
+This run used a second scratch folder as ``$W``, with ``$S`` a copy of the
+earlier ``$S`` made by ``cp -a``. The target was run on it with
+``THREADS=2`` and ``HANDOFF_DIR=$W/out``, and every other variable as in the
+command above. It took 11 min 13 s, against 32 s without the resolved SDC.
+Each OpenROAD session took 30 to 38 s and 1.2 GB for the tile, and 52 to
+67 s and 1.8 GB for the top. The folder holds 33 files and 938 MB, and
+``sha256sum -c MANIFEST`` passes. From the manifest and
 ``handoff_sdc.log``::
 
     # resolved SDC at SS TT FF: 12 read back by sta without a warning (handoff_sdc.log)
@@ -335,9 +315,9 @@ Output, shortened where marked::
     Error: handoff_sdc.tcl, 102 couldn't open "$W/bad/missing/lrj_tile/lrj_tile.func.ss.sdc": no such file or directory
     exit 1
 
-The writing half stops, too, when the kit's sequential Liberty has no clock
-gate arc under that condition (run from a folder whose ``build/kit`` held
-copies without it)::
+The writing half stops as well when the kit's sequential Liberty has no
+clock gate arc under that condition (run from a folder whose ``build/kit``
+held copies without it)::
 
     Error: handoff_sdc.tcl, 102 build/kit/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib: no clock gate arc under that condition
     exit 1
@@ -345,17 +325,33 @@ copies without it)::
 A first version of the check read the file inside OpenSTA's
 ``with_output_to_variable``, which runs its body in a scope of its own. There
 the file's variable was unknown, the error was swallowed, and a file with a
-missing port passed. The check now captures the output itself and
-also requires a clock, which catches a read that did nothing.
+missing port passed. The check now captures the output itself and also
+requires a clock, which catches a read that did nothing.
 
-Not run for the resolved SDC
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Not run
+-------
 
-* ``make handoff`` into build/handoff, for the reasons given above.
+* ``make handoff`` with its defaults, into build/handoff. It would refuse as
+  shown above until the top is rebuilt on the new views and SDC and signed
+  off again.
+* A failing own check inside the target. The sign-off guard stops every bad
+  source first, so the path that leaves ``HANDOFF_DIR.partial`` without a
+  manifest was only read, never run.
 * A failing resolved-SDC check inside the target. The loop stops at the
   first failing session (``bash -e`` with ``pipefail``, tried with ``false``
   in its place), so the folder stays ``.partial``, but that path was not run
   with the target.
+* Any per-corner extraction (see the SPEF paragraph above), and any session
+  that reads the hand-off files together (LEF, Liberty, netlists, SPEF and SDC
+  in an STA).
 * Any timing with the resolved SDC. The fresh ``sta`` reads the constraints
   and does not time the design, so slacks under these files were not
   compared with the sign-off slacks.
+
+The SDC files of each mode ``source /opt/signoff/sdc.tcl`` and call its
+``at_mean_arrival`` and OpenSTA's ``sta::`` commands, so they cannot be read
+outside OpenROAD or OpenSTA with that file, which the hand-off does not
+carry. The first folder of 21 files held no SDC written by ``write_sdc``
+either. The manifest's commit is the checkout's commit at hand-off time, not
+necessarily the one that built the databases, and ``HANDOFF_RUN`` names that
+run.

@@ -1,14 +1,15 @@
 Planned size
 ============
 
-The requirements estimate about 26,000 cells per tile and 14,000 in the
-top, about 326,000 placed in all. The design places 702,929 cells at K = 12
-(runs 30 and 31), 2.156 times that, and the project's own check ``cells``
-reported the estimate without bounding anything. It failed only when a
-database could not be read. The specification now has a section Planned
-size with the cells of each unit, the placed plan of each level and a band
-of 2% around it, and ``scripts/cells.tcl`` holds the final databases to that
-band.
+The original estimate was about 26,000 cells per tile and 14,000 in the top,
+about 326,000 placed in all. The design places 702,929 cells at K = 12
+(runs 30 and 31), 2.156 times that. The project's own check ``cells`` printed
+the estimate but bounded nothing, and it failed only when a database could
+not be read.
+
+The specification now has a section Planned size with the cells of each
+unit, the placed plan of each level and a band of 2% around it.
+``scripts/cells.tcl`` holds the final databases to that band.
 
 Cells per unit
 --------------
@@ -17,7 +18,7 @@ Cells per unit
 synthesis settings. It was run on the frozen RTL for the tile as the
 ``units`` target calls it, and for the top with ``BLOCK=lrj_top``, which
 keeps the tile a black box as the top's synthesis does. Each took under
-40 seconds::
+40 seconds. ``<out>`` was a scratch folder outside the repository::
 
     BLOCK=lrj_tile UNITS_OUT=<out>/units_tile.rpt RTL="<files of designs/lrj_tile.json>" \
       yosys -q -l <out>/units_tile.log -c flow/units.tcl
@@ -37,13 +38,13 @@ The two reports, in part::
     lrj_top                      1      14       0.3
     total                            29129    6159.2
 
-The report counts each black box as a cell, so the ``lrj_top`` row holds the
-twelve tiles beside one flop and one inverter. The top's own units sum to
-29,117 cells, against 29,359 in the flow's flat synthesis of run 31, which
-adds 193 tie cells and port buffers. The tile's units sum to 49,957, against
-47,264 flat (run 30), because the flat synthesis optimizes across the
-units' boundaries. The unit tables of the specification come from these two
-reports and from the first synthesis (run 1).
+A black box counts as one cell, so the ``lrj_top`` row holds the twelve
+tiles beside one flop and one inverter. The top's own units sum to 29,117
+cells, against 29,359 in the flat synthesis of run 31, which adds 193 tie
+cells and port buffers. The tile's units sum to 49,957, against 47,264 flat
+(run 30), because flat synthesis optimizes across the units' boundaries. The
+unit tables of the specification come from these two reports and from the
+first synthesis (run 1).
 
 The tile's stage databases of run 30 show where the placed count grows. Of
 the 8,074 cells added after synthesis, 7,946 are buffers:
@@ -61,13 +62,13 @@ ECO and final        55,338  0.00%
 The band
 --------
 
-The plan is the placed count of runs 30 and 31 (55,338 per tile, 38,873 of
-the top's own, 702,929 at all levels), and each count must lie within 2% of
-it either way. Rebuilds of the frozen RTL placed 55,076 to 55,355 cells in a
-tile (runs 12, 14, 27 and 30) and 38,873 to 38,876 in the top (runs 28, 29
-and 31), at most 0.5% apart, while one distance unit is about 3% of the
-tile. A cell that is not placed fails the check as well. The estimate and its
-ratio are still printed.
+The plan is the placed count of runs 30 and 31: 55,338 cells per tile,
+38,873 of the top's own and 702,929 at all levels. Each count must lie within
+2% of it either way. Rebuilds of the frozen RTL placed 55,076 to 55,355 cells
+in a tile (runs 12, 14, 27 and 30) and 38,873 to 38,876 in the top (runs 28,
+29 and 31), at most 0.5% apart, while one distance unit is about 3% of the
+tile. A cell that is not placed fails the check as well, and the estimate and
+its ratio are still printed.
 
 ==================================  ==========================  ===============================================
 Check ``cells``                     Before                      After
@@ -87,7 +88,8 @@ without buffers and ties. The sign-off command passed them in runs 30 and 31
 Pass and fail
 -------------
 
-On the final databases of runs 30 and 31, in 16 seconds and 1.7 GB::
+On the final databases of runs 30 and 31 the check took 16 seconds and
+1.7 GB::
 
     $ TILE_DB=build/lrj_tile/final/final.odb TOP_DB=build/lrj_top/final/final.odb \
         openroad -no_init -no_splash -exit scripts/cells.tcl
@@ -120,15 +122,15 @@ check fails with exit status 1::
     miss: cells_all_levels 679853 lies -3.28% from the plan of 702929, outside 2.0%
     CHECK FAIL
 
-The tile's global placement database failed the same way at -14.59%, its
-global route database passed at -0.50%, and a top database path that does
-not exist gave ``error: cannot read ...`` and CHECK FAIL with exit status 1.
-Every database was only read.
+The tile's global placement database failed the same way at -14.59%, and its
+global route database passed at -0.50%. A top database path that does not
+exist gave ``error: cannot read ...`` and CHECK FAIL with exit status 1. Every
+database was only read.
 
 Not run
 -------
 
-``make check-cells`` was not run, since its prerequisites are the final
+``make check-cells`` was not run, because its prerequisites are the final
 databases, which make could try to rebuild. The commands above are those of
 ``mk/checks.mk``. No layout was rebuilt, so the plan rests on runs 30 and 31,
 built before the later changes to the tile views, the top's clock trunk and

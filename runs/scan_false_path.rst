@@ -6,10 +6,10 @@ through wire buffers and its port buffer. The abutted tile to the east takes
 it on ``scan_in[i]`` and passes it through hold and input buffers to the SI
 pin of the first SDFHx1 of chain i. The tile's functional constraints set a
 false path to ``scan_out*``, because the next tile reads those ports only
-through SI pins that ``scan_en`` deselects in functional mode. A check was
-wanted to prove that exception in flat functional timing of the top, where
-``scan_en`` is held low and no path from a sending latch to the receiving SI
-pin should then be timed.
+through SI pins that ``scan_en`` deselects in functional mode. The first
+check was meant to prove that exception in flat functional timing of the top,
+where ``scan_en`` is held low and no path from a sending latch to the
+receiving SI pin should then be timed.
 
 What flat timing shows
 ----------------------
@@ -92,12 +92,13 @@ session ran to the end (6 min 42 s) and exited with 1::
     tile pairs 10 of 10, hops traced 79 and met 79 of 80
     CHECK FAIL
 
-Open items
-----------
+Not checked
+-----------
 
 That ``scan_in`` cannot reach any register while ``scan_en`` is low is a
-functional property, and it is to be held by an assertion in the tile
-testbench.
+functional property, which timing cannot show. The four-state reset
+simulation checks it for the stimulus of its two benches (record Unknown scan
+inputs in functional mode).
 
 - Only SS was run. The FF slacks of the hops were not read.
 - The untimed-hop and negative-slack branches were not seen to fail on a

@@ -3,8 +3,8 @@ Unknown scan inputs in functional mode
 
 The tile's functional constraints set a false path to ``scan_out*``. Flat
 timing cannot prove it, because the kit's SDFHx1 keeps a setup and hold check
-on SI that no condition on SE removes (record "The scan_out false path in flat
-timing"). The reason for the false path is functional. With ``scan_en`` low
+on SI that no condition on SE removes (record The scan_out false path in flat
+timing). The reason for the false path is functional. With ``scan_en`` low
 every scan flop takes D, so whatever one tile's ``scan_out`` carries never
 reaches a register of the next tile. The four-state reset simulation
 (``scripts/reset_check``) now asserts this on the RTL and on the netlists of
@@ -54,16 +54,17 @@ Top    two events of 8 words on each stream, closed     two trailers and at leas
 Runs
 ----
 
-The netlists were copies of ``build/signoff/lrj_tile.full/layout/final.v``
-(run 30) and ``build/signoff/lrj_top.full/layout/final.v`` (run 31) with the
-same MD5 sums. The full top, all twelve tiles at gate level, did not fit in
-the 6 GB allowed for the job: Icarus stopped compiling it with
-``std::bad_alloc`` at 6.0 GB, and the check printed ``reset_check: the
-simulation does not build``. The top netlist was therefore run twice, each time
-with the six tiles of one row at gate level (the tile netlist's module renamed
-``lrj_tile_gates`` in a copy, and those six instances pointed at it) and the
-other row from the RTL. Together the two runs put every tile instance at gate
-level once.
+The netlists were scratch copies, outside the repository, of
+``build/signoff/lrj_tile.full/layout/final.v`` (run 30) and
+``build/signoff/lrj_top.full/layout/final.v`` (run 31) with the same MD5
+sums. The full top, all twelve tiles at gate level, did not fit in the 6 GB
+allowed for the run. Icarus stopped compiling it with ``std::bad_alloc`` at
+6.0 GB, and the check printed ``reset_check: the simulation does not build``.
+The top netlist was therefore run twice, each time with the six tiles of one
+row at gate level and the other row from the RTL. In a copy the tile
+netlist's module was renamed ``lrj_tile_gates`` and those six instances
+pointed at it. Together the two runs put every tile instance at gate level
+once.
 
 ::
 

@@ -3,7 +3,7 @@ source scripts/database.tcl
 set tile_db [expr {[info exists ::env(TILE_DB)] ? $::env(TILE_DB) : "build/lrj_tile/final/final.odb"}]
 set top_db [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/lrj_top/final/final.odb"}]
 
-# planned size at K = 12 (placed cells of runs 30 and 31) and the requirements' estimate
+# placed plan at K = 12 (runs 30 and 31) and the estimate
 set plan_tile 55338
 set plan_top 38873
 set estimate_tile 26000
@@ -47,7 +47,7 @@ puts "FIGURE cells_estimate $estimate"
 puts [format "FIGURE cells_ratio %.3f" [expr {double($all_levels) / $estimate}]]
 puts "FIGURE cells_tolerance_pct $tolerance_pct"
 
-# a count with unplaced cells is no placed count
+# every cell placed
 set unplaced [expr {[unplaced $tile] + [unplaced $top]}]
 puts "FIGURE cells_unplaced $unplaced"
 if {$unplaced > 0} {

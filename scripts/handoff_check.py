@@ -1,18 +1,6 @@
 #!/usr/bin/env python3
 # usage: scripts/handoff_check.py TILE.gds TOP.gds TILE.v TOP.v [--tiles 12]
 # (run with KLayout's Python, $PYTHON_EXE)
-#
-# Own check of the hand-off folder, after make handoff has copied it:
-# (a) the tile cell inside the top's GDS is the tile's GDS unchanged: the tile
-#     cell and every cell under it hold, cell by cell, the same shapes on each
-#     layer and the same instances (cell name, placement, array) in both files,
-#     and the top cell places the tile cell exactly TILES times. The top's copy
-#     names the kit's cells once for both levels (flow/lrj_top/share_cells.py),
-#     so cells are matched by name and each is compared whole.
-# (b) the tile netlist defines one top module, and the top's netlist, which
-#     does not define it, instantiates that module exactly TILES times with
-#     none but its ports.
-# Prints CHECK PASS or CHECK FAIL; a file that cannot be read fails.
 import argparse
 import hashlib
 import re
@@ -51,6 +39,8 @@ def read_gds(path):
     return layout, tops[0]
 
 
+# The top's GDS names the kit's cells once for both levels
+# (flow/lrj_top/share_cells.py), so cells are matched by name and compared whole.
 def check_gds(tile_gds, top_gds, tiles, problems):
     tile_layout, tile = read_gds(tile_gds)
     top_layout, top = read_gds(top_gds)

@@ -7,17 +7,16 @@ source [file dirname [info script]]/../flow/common/kit.tcl
 suppress_msg 1212 1111
 
 if {[info commands read_db] ne ""} {
-  # resolve in openroad
+  # resolve in OpenROAD
   foreach vt {L R SL} {
     foreach lib [lrange [kit_libs $corner $vt] 0 end-1] {
       read_liberty $lib
     }
 
-    # The kit's clock gates time the falling CLK to GCLK arc only when
-    # "(ENA) + (!ENA * SE)". With scan_en held at 1, OpenSTA then loses the
-    # clock behind every gate, and the shift budgets would count from the mean
-    # of the ungated registers alone. The sequential file is therefore read
-    # from a copy without that condition.
+    # The kit's clock gates time CLK to GCLK only when "(ENA) + (!ENA * SE)",
+    # so with scan_en at 1 OpenSTA loses the clock behind every gate and the
+    # shift budgets would count from the ungated registers alone. The sequential
+    # library is read from a copy without that condition.
     set sequential [lindex [kit_libs $corner $vt] end]
     set file [open $sequential]
     set text [read $file]
@@ -51,7 +50,7 @@ if {[info commands read_db] ne ""} {
   }
   write_sdc -no_timestamp $resolved_sdc
 } else {
-  # read back in a fresh sta with the kit's own Liberty
+  # read back in a fresh sta with the kit's own libraries
   foreach vt {L R SL} {
     foreach lib [kit_libs $corner $vt] {
       read_liberty $lib

@@ -113,7 +113,7 @@ proc first_scan_input {tile port} {
   return [lindex $found 0]
 }
 
-# abutted pairs: each tile's east neighbour in its row
+# tiles by row and column
 set tiles [dict create]
 foreach cell [get_cells u_tile_*] {
   if {![regexp {^u_tile_r(\d+)_c(\d+)$} [get_name $cell] -> row column]} {
@@ -154,7 +154,7 @@ foreach key [lsort -dictionary [dict keys $tiles]] {
     }
     set label "$sender/scan_out\[$bit\] -> $receiver/scan_in\[$bit\]"
 
-    # the hop itself, on the top's net between the two hierarchical pins
+    # top-level net of the hop
     set outer [get_nets -quiet -of_objects [get_pins $sender/$port]]
     set target [get_pins -quiet $receiver/scan_in\[$bit\]]
     if {$outer eq "" || $target eq ""
