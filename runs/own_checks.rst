@@ -46,7 +46,24 @@ Flat timing, parasitics    FF summary with 3 drivers that have loads    3 driver
                            and no parasitics                            CHECK FAIL, exit 1
 Timing views' parasitics   the tile's final SPEF with the first net     driver _64656_/Y has loads but no
 (flow/views.tcl)           (``_00000_``) removed                        parasitics, exit 1, no view written
+Liberty against flat,      SS view with both clock-to-output arcs of    23 figures over 10 ps, up to 13.95 ps,
+same points                ``jet_out_data[1]`` moved 11 ps later        CHECK FAIL
+Clock pins of the tiles    run 31's routed top                          share 298.9 ps over 245, spread 24.7 ps
+                                                                        (SS) and 19.5 ps (FF) over 15, CHECK FAIL
+Cells against the plan     the tile's clock-tree database               -3.48% from the plan, outside 2%,
+                                                                        CHECK FAIL
+Scan hops between tiles    top netlist and SPEF with one tile's         pair not found, 79 of 80 hops,
+(scripts/scan_hops.tcl)    ``scan_in[3]`` cut                           CHECK FAIL
+Four-state reset, scan     tile netlist with one scan flop's SE tied    412 cycles with an unknown control
+inputs unknown             high                                         output, exit 1
+Hand-off                   top GDS with one tile shape moved 36 nm;     the shapes differ; 11 instances, not 12;
+(scripts/handoff_check.py) top netlist with one tile renamed            CHECK FAIL
 =========================  ===========================================  ============================================
+
+The last six rows come from the records Liberty views against flat timing,
+Clock at the tile pins and hold at the top, Planned size, The scan_out false
+path in flat timing, Unknown scan inputs in functional mode and Hand-off
+folder.
 
 The last two rows were added with the views' parasitics fix of run 26: the
 views session had extracted parasitics that no timing corner took up, and

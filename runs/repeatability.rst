@@ -57,6 +57,11 @@ prints their SHA-256, so the next comparison takes a few minutes::
     cts         def c14283dc115887f4...  verilog 45b1f59de30ffaa1...
     groute      def f2cbcd9f85ab462d...  verilog 591802b80ec0fd43...
 
+A third build, from commit 7659215 in a fresh clone while the top's
+detailed route ran beside it on 14 threads, gave the same hashes at every
+stage through global routing (the tile's functional constraints had changed
+only in a comment since).
+
 Not shown
 ---------
 
