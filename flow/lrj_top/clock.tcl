@@ -3,7 +3,7 @@
 # both levels scale alike between the corners and the top's registers stay
 # aligned with the tiles' registers at SS and FF.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set branch_buffer BUFx16f_ASAP7_75t_SL
+set branch_buffer BUFx12f_ASAP7_75t_SL
 set column_buffer BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_SL
 set clock_root_buffer BUFx12_ASAP7_75t_SL
@@ -50,35 +50,16 @@ proc tree_buffer {net sinks cell name x y} {
   return $output
 }
 
-# A clock buffer that drives nothing, placed at x and y as the load of a net
-# that must match another net with one more tree buffer on it.
-proc balance_load {net cell name x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  [$buffer findITerm A] connect $net
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
 # The core clock climbs on M7 from the south pin, at the middle of the array,
-# to the channel, where a trunk of buffers feeds the twelve tile pins, and two
-# branches of their own feed the columns of the top. With p the tile width and
-# x measured from the middle of the array, each tile column's two clock pins
-# face each other across the channel at p/2, 3p/2 and 5p/2 on either side.
-# The root drives a repeater at 3p/4 and the first level at 3p/2, which drives
-# the second level at p and 2p. Each second-level buffer drives two loads p/2
-# away on either side: the inner one the buffers of two tile columns, the
-# outer one the buffer of the outer tile column and a balance load at 3p/2,
-# so that every tile pin sees the same cells and the same length of wire.
-# Each buffer of a tile column sits between its two pins.
-#
-# The columns' trees are deeper than a tile's, so their branches start at a
-# root of their own beside the trunk's and reach the array's edge through two
-# repeaters. Taken from the outer second-level buffer, the west column's flops
-# arrived about 100 ps after the middle of the tiles' window at SS, and every
-# tile pin had to be delayed to match, which took the top's share of the
-# insertion past its budget (run 31).
+# to the channel, where a trunk of buffers feeds the twelve tile pins and one
+# branch for each column of the top. With p the tile width and x measured
+# from the middle of the array, each tile column's two clock pins face each
+# other across the channel at p/2, 3p/2 and 5p/2 on either side. The root
+# drives a repeater at 3p/4 and the first level at 3p/2, which drives the
+# second level at p and 2p. Each second-level buffer drives a buffer between
+# the two pins of each tile column p/2 away, so every tile pin sees the same
+# cells and the same length of wire. The branch to a column of the top leaves
+# the outer second-level buffer and runs along the channel into the column.
 proc build_clock_trunk {} {
   set block [ord::get_db_block]
   set xs {}
@@ -114,29 +95,16 @@ proc build_clock_trunk {} {
     }
   }
 
-  set column_sinks [concat [dict get $sinks west] [dict get $sinks east]]
-  set column_root [tree_buffer $clock_net $column_sinks $::trunk_buffer clock_root_columns $middle [expr {$y + $::kit_row_height}]]
-  set tile_sinks {}
-  foreach column {0 1 2 3 4 5} {
-    lappend tile_sinks {*}[dict get $sinks $column]
-  }
-  set root [tree_buffer $clock_net $tile_sinks $::trunk_buffer clock_root $middle $y]
+  set root [tree_buffer $clock_net [clock_sinks $clock_net] $::trunk_buffer clock_root $middle $y]
   set columns {}
   foreach {side sign outer second inner end} [list west -1 0 1 2 [expr {$array_west - 2.0}] east 1 5 4 3 [expr {$array_east + 2.0}]] {
-    # column branch
     set column [dict get $sinks $side]
-    set net [tree_buffer $column_root $column $::branch_buffer clock_branch_${side}_0 [expr {$middle + $sign * $pitch}] $y]
-    set net [tree_buffer $net $column $::branch_buffer clock_branch_${side}_1 [expr {$middle + $sign * 2 * $pitch}] $y]
-    set net [tree_buffer $net $column $::branch_buffer clock_column_$side $end $y]
-    dict set columns $side [list $net $end $y]
-
-    # trunk to the tile columns
-    set tile_sinks [concat [dict get $sinks $outer] [dict get $sinks $second] [dict get $sinks $inner]]
-    set net [tree_buffer $root $tile_sinks $::trunk_buffer clock_trunk_${side}_0 [expr {$middle + $sign * 0.75 * $pitch}] $y]
-    set level_1 [tree_buffer $net $tile_sinks $::trunk_buffer clock_trunk_$side [expr {$middle + $sign * 1.5 * $pitch}] $y]
+    set side_sinks [concat $column [dict get $sinks $outer] [dict get $sinks $second] [dict get $sinks $inner]]
+    set net [tree_buffer $root $side_sinks $::trunk_buffer clock_trunk_${side}_0 [expr {$middle + $sign * 0.75 * $pitch}] $y]
+    set level_1 [tree_buffer $net $side_sinks $::trunk_buffer clock_trunk_$side [expr {$middle + $sign * 1.5 * $pitch}] $y]
     set inner_net [tree_buffer $level_1 [concat [dict get $sinks $second] [dict get $sinks $inner]] $::trunk_buffer \
       clock_trunk_${side}_inner [expr {$middle + $sign * $pitch}] $y]
-    set outer_net [tree_buffer $level_1 [dict get $sinks $outer] $::trunk_buffer \
+    set outer_net [tree_buffer $level_1 [concat $column [dict get $sinks $outer]] $::trunk_buffer \
       clock_trunk_${side}_outer [expr {$middle + $sign * 2 * $pitch}] $y]
 
     # A buffer between the two tile pins of each tile column keeps their slew
@@ -146,7 +114,15 @@ proc build_clock_trunk {} {
       tree_buffer $net [dict get $sinks $tile_column] $::column_buffer clock_tile_$tile_column \
         [expr {$middle + $sign * $offset * $pitch}] $y
     }
-    balance_load $outer_net $::column_buffer clock_balance_$side [expr {$middle + $sign * 1.5 * $pitch}] $y
+
+    # The branch to the column leaves the outer second-level buffer p/2
+    # outward, as far as that level's tile buffer, so that both loads of the
+    # level match, and one more buffer at the array's edge feeds the column's
+    # tree. With two more stages, back to 3p/2 and out again, the columns'
+    # flops arrived about 100 ps after the middle of the tiles' window at SS.
+    set net [tree_buffer $outer_net $column $::branch_buffer clock_branch_$side [expr {$middle + $sign * (2.5 * $pitch + 2.0)}] $y]
+    set net [tree_buffer $net $column $::branch_buffer clock_column_$side $end $y]
+    dict set columns $side [list $net $end $y]
   }
   return $columns
 }
@@ -250,37 +226,4 @@ proc tile_insertion {lib} {
     dict set insertion $kind $value
   }
   return $insertion
-}
-
-# the flop that drives a pin, through buffers and inverters
-proc source_flop {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set cell [[$inst getMaster] getName]
-    if {[string match SDF* $cell] || [string match DFF* $cell]} {
-      return $inst
-    }
-    if {![string match BUF* $cell] && ![string match INV* $cell]} break
-    set net [[$inst findITerm A] getNet]
-  }
-  error "no flop drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc lockup_latches_on_source_clock {} {
-  set moved 0
-  foreach latch [[ord::get_db_block] getInsts] {
-    if {![string match scan_lockup_* [$latch getName]]} continue
-    set clock_net [[[source_flop [$latch findITerm D]] findITerm CLK] getNet]
-    set pin [$latch findITerm CLK]
-    $pin disconnect
-    $pin connect $clock_net
-    incr moved
-  }
-  if {$moved == 0} {
-    error "no lock-up latch found"
-  }
-  puts "lock-up latches clocked from their source flop's net: $moved"
 }

@@ -15,14 +15,6 @@ set columns [build_clock_trunk]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -clk_nets [leaf_clock_nets $columns] {*}$clock_tree_options
 
-# The scan chains leave the west column through lock-up latches, which the
-# tree builder hangs on any leaf nearby. On a leaf of the free flops, one
-# latch was clocked 62 ps after the gated flop that feeds it, which left its
-# hold at FF +0.9 ps on the routed top of run 31. Each latch is therefore
-# clocked from the net of the flop that feeds it, so that it closes with
-# that flop's edge.
-lockup_latches_on_source_clock
-
 set ::clock_tree_built 1
 read_constraints func
 set_wire_rc -clock -layer $clock_wire_layer
@@ -56,6 +48,30 @@ foreach {corner kind} {ss max ff min} {
   dict set middle_insertion $kind [expr {([dict get $insertion min] + [dict get $insertion max]) / 2}]
   puts $report [format "%s: tile insertion %.1f to %.1f ps" $corner [dict get $insertion min] [dict get $insertion max]]
 }
+
+# The west column's tree, 11,141 flops behind the framer's clock gates, is
+# deeper than the trunk's branch to a tile pin, and with the routed tile's
+# views its flops arrived 99 ps after the middle of the tiles' window at SS
+# (145.8 ps of skew through the top). Every tile pin is then delayed alike,
+# one delay buffer in front of each tile column's buffer at a time, until the
+# window's middle reaches the west column's mean arrival at SS.
+set west_arrival [column_arrival west $middle any max]
+set tile_delays 0
+while {$west_arrival - [tile_pin_arrival max] - [dict get $middle_insertion max] > 11.0} {
+  foreach tile_column {0 1 2 3 4 5} {
+    set driver [[ord::get_db_block] findInst clock_tile_$tile_column]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins clock_tile_$tile_column/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_tile_delay_${tile_column}_$tile_delays -net_name clock_tile_delay_${tile_column}_out_$tile_delays
+  }
+  estimate_parasitics -placement
+  incr tile_delays
+  if {$tile_delays > 12} {
+    error "twelve delay buffers in front of each tile column do not reach the west column's arrival"
+  }
+}
+puts $report [format "tile pins: %d delay buffers each, west column mean max arrival %.1f ps" $tile_delays $west_arrival]
 
 # The top's own flops must fall inside the window of the tiles' flops, which
 # arrive the tile's insertion after its clk pin. Delay buffers go in front of

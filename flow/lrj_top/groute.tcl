@@ -11,7 +11,7 @@ set groute_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 # layers, and no number of congestion passes moves it. So the route is let
 # through with that overflow, which must be the only one, and the net's
 # guide is then replaced by a straight M7 run over the pin's column and a
-# via stack at the roots of the trunk and of the columns' branches.
+# via stack at the root.
 #
 # Layer assignment by resistance for the most critical tenth of the nets:
 # by default the router put the core reset's repeater chain along the channel
@@ -35,24 +35,23 @@ proc after_global_route {} {
 
   set block [ord::get_db_block]
   set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set root_box [[[$block findInst clock_root] findITerm A] getBBox]
-  set column_root_box [[[$block findInst clock_root_columns] findITerm A] getBBox]
-  $root_box merge $column_root_box
+  set root_pin [[$block findInst clock_root] findITerm A]
+  set root_box [$root_pin getBBox]
   set guides $::build_dir/groute.guide
   write_guides $guides
 
-  # gcells from the pin's column to the two roots', from the die edge to the
-  # roots' rows
+  # gcells from the pin's column to the root's, from the die edge to the
+  # root's row
   set size [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
   set x0 [expr {(min([$pin_box xMin], [$root_box xMin]) / $size) * $size}]
   set x1 [expr {(max([$pin_box xMax], [$root_box xMax]) / $size + 1) * $size}]
-  set y1 [expr {([$root_box yMax] / $size + 1) * $size}]
-  if {$x1 - $x0 > 4 * $size} {
-    error "the roots are more than three gcells from the clock pin's column"
+  set y1 [expr {([$root_box yMin] / $size + 1) * $size}]
+  if {$x1 - $x0 > 3 * $size} {
+    error "the trunk's root is more than two gcells from the clock pin's column"
   }
   set clock_guide [list "$x0 0 $x1 $y1 M7"]
   foreach layer {M6 M5 M4 M3 M2 M1} {
-    lappend clock_guide "$x0 [expr {$y1 - 2 * $size}] $x1 $y1 $layer"
+    lappend clock_guide "$x0 [expr {$y1 - $size}] $x1 $y1 $layer"
   }
 
   set stream [open $guides]
