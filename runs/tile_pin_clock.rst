@@ -88,8 +88,8 @@ check reads it) gave:
 ==================================  =============  ==============
 Figure                              Run 31         Run 32
 ==================================  =============  ==============
-Top's share to the tile pins        298.9 ps       about 260 ps
-Tile pin spread                     24.7 ps        about 32 ps
+Top's share to the tile pins        298.9 ps       260.4 ps
+Tile pin spread                     24.7 ps        35.9 ps
 Insertion through the top           520.0 ps       502.2 ps
 Skew over every clk register        82.3 ps        101.8 ps
 Latest register                     framer         ``scan_lockup_8``
