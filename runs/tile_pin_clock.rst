@@ -92,8 +92,8 @@ Top's share to the tile pins        298.9 ps       260.4 ps
 Tile pin spread                     24.7 ps        35.9 ps
 Insertion through the top           520.0 ps       502.2 ps
 Skew over every clk register        82.3 ps        101.8 ps
-Latest register                     framer         ``scan_lockup_8``
-Earliest register                   tile           ``u_tile_r1_c4``
+Latest register                     tile r1_c4     ``scan_lockup_8``
+Earliest register                   framer         tile r1_c4
 ==================================  =============  ==============
 
 The share and spread of run 32 are read from the late and early arrivals of
