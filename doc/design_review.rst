@@ -153,8 +153,12 @@ First review
        flat top still times all 80 hops between tiles, which the tile's false
        path to ``scan_out`` leaves out, because the kit's scan flops keep an SI
        check that ``scan_en`` held low does not disable. The hops meet by +30.1
-       ps of setup at SS, so the exception hides no hop, but it is not proved
-       (record The scan_out false path in flat timing)
+       ps of setup at SS, so the exception hides no hop, and the scan hop check
+       holds them found and met (record The scan_out false path in flat
+       timing). The four-state reset runs drive every scan input unknown with
+       ``scan_en`` low on run 30's and run 31's netlists, and no output is left
+       unknown, which backs the false path in functional mode (record Unknown
+       scan inputs in functional mode)
    * - DR-10
      - The plan's own stores need 4,584 flops before the 1,920 pipeline flops
        of the distance units. The tile has about 7,000 flops and 33,000 cells
@@ -220,8 +224,11 @@ First review
      - covered. The tile has 220.9 ps and 59.5 ps at SS (run 30), and through
        the top the clock check gives 520.0 ps and 82.3 ps at SS over all 85,551
        registers (run 31), both in Sign-off from a clean checkout. The tile
-       clock pins are matched to 25.4 ps, not 15 ps (runs 28 and 29, Top clock
-       trunk and routing), and the skew still meets 100 ps
+       clock pins are matched to 24.7 ps at SS, not 15 ps, and the clocks check
+       now bounds the spread and fails on run 31. A trunk balanced by
+       construction (run 32) routed its two halves 30 ps apart and broke the
+       100 ps skew limit, so run 31's trunk stays and the spread is open
+       (record Clock at the tile pins and hold at the top)
 
 Second review
 -------------
