@@ -151,8 +151,11 @@ Core clock
 climbs on M7 to the channel. There it drives a balanced trunk along the
 channel: the root, a repeater and two levels of buffers, each last buffer
 driving the ``clk`` pins of the two tiles of its column from half a tile width
-away, so every tile pin sees the same cells and wire and the twelve pins are
-matched by construction. Branches from the trunk feed the west and east
+away. The inner second-level buffers drive two tile columns and the outer ones
+one tile column and a column's branch, so the pins are not matched by
+construction: they spread over 24.7 ps at SS on run 31, against the 15 ps
+that the tiles' hop constraints assume (record Clock at the tile pins and hold
+at the top). Branches from the trunk feed the west and east
 columns, whose flops get delay buffers that bring them to the middle of the
 tiles' register window. The M7 via
 stacks that join the top's M8 straps to the tiles' M6 pins are kept out of the
