@@ -140,19 +140,16 @@ root buffer drives a trunk of SLVT buffers to both sides (a repeater at 3p/4
 and a first level at 3p/2 from the middle, where p is the tile width), and
 each first level drives two second-level buffers at p and 2p. Each tile column
 has one buffer between its two tiles, which drives both ``clk`` pins. The
-outer second-level buffer drives one tile column and a balance load, so every
-tile pin sees the same cells and the same length of wire. The west and east
-columns take their clock from a root of their own beside the trunk's root,
-through two repeaters, and the tree builder fills the columns from there. In
-each column, the flops outside the clock gates are delayed to match the gated
-ones, and delay buffers then bring the column's mean arrival to the middle of
-the tiles' register window, the west column at SS and the east column at FF.
-Every lock-up latch of the top is clocked from the net of the flop that feeds
-it. This is the trunk of ``flow/lrj_top/clock.tcl`` and
-``flow/lrj_top/cts.tcl`` as committed. Run 31 was built with the earlier
-trunk, which fed the columns from the outer second-level buffers, delayed
-every tile pin alike until the tiles' window met the west column, and left the
-lock-up latches on leaves that the tree builder chose.
+inner second-level buffer drives two tile columns and the outer one drives
+one tile column and the branch to its side's column of the top. The column
+trees are deeper than a tile's, so every tile pin is delayed alike by delay
+buffers in front of each tile column's buffer until the tiles' register
+window meets the west column, and the columns are then aligned to that
+window, the west column at SS and the east column at FF. The lock-up latches
+of the top hang on leaves that the tree builder chooses. This is the trunk of
+``flow/lrj_top/clock.tcl`` and ``flow/lrj_top/cts.tcl`` as committed, and run
+31's. A trunk balanced by construction was tried in run 32 and not kept
+(record Clock at the tile pins and hold at the top).
 
 The constraints drive ``clk`` and ``hclk`` from a BUFx4_ASAP7_75t_R, as every
 input. The port budgets count from the mean clock arrival over all registers,
@@ -443,8 +440,8 @@ Lock-up latch (DLLx1_ASAP7_75t_R)   Place                       Clock
 ==================================  ==========================  ============================================
 ``scan_lockup_0`` to ``_7``         each tile, after the last   a leaf of the tile's clock tree
 in each tile                        flop, driving ``scan_out``
-``scan_lockup_0`` to ``_15``        the top, after each west    the net of the flop that feeds it (a leaf
-in the top                          segment                     that the tree builder chose in run 31)
+``scan_lockup_0`` to ``_15``        the top, after each west    a leaf that the tree builder chooses
+in the top                          segment
 ==================================  ==========================  ============================================
 
 Each latch is transparent while ``clk`` is low, so the bit is launched at the
