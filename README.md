@@ -73,9 +73,9 @@ Known weaknesses:
 - An event whose two streams both lose their `last` word stays open until the
   next core reset, because the pairing window starts only at a `last` word.
 - Top survivor 22 sticks a phi bit of a band jet that the output stage
-  always drops, so it changes no output. Survivor 91 is now caught by hand
-  runs of the trailer check (record Output timing and concurrent cases); the
-  whole mutant run has not been repeated since.
+  always drops, so it changes no output. Survivor 91 is caught since the top
+  bench checks each trailer's cycle: CI's top mutant run at commit 7dc0492
+  caught 29 of 30 mutants and all 20 in control logic.
 - Five tile mutants of a second draw survive. Each was reasoned to change no
   output, but the sign-off command's proof did not settle them
   (run record Tile bench findings on the first RTL).
@@ -133,9 +133,9 @@ The test command, which CI (`.ci/run`) runs:
 It runs the model test, the four-state reset simulations, the benches with
 coverage and mutants at both levels, the tile's flow through global
 placement, the early sign-off of both levels and the floorplan check, in
-three parts side by side on 8 cores. It took 17.9 minutes (`.ci/run`,
-1,074 s) in a fresh clone of commit 06c0c49, within the aim of 20 minutes,
-while the top's detailed route ran beside it. The top's mutants (twelve tiles simulated as RTL)
+three parts side by side on 8 cores. It took 14.5 minutes (`.ci/run`,
+872 s) in a fresh clone of commit 7dc0492, within the aim of 20 minutes,
+while an ECO route of the top ran beside it. The top's mutants (twelve tiles simulated as RTL)
 are the longest part. The flow part places on two threads, so its placement
 can differ from a local build on eight.
 
