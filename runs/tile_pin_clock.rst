@@ -108,16 +108,25 @@ flow's clock report at the routed stage), because its gated flops sit 7 or
 
 Hold at FF moved from the latch to ``scan_out[15]`` (+0.7 ps), whose east
 column flop launches 54 ps before the mean clock arrival that the port's
-budget refers to. The ECO stage now repairs hold short of the 10 ps margin
-as well as misses, and inserted 33 hold buffers on run 32's routed
-database.
+budget refers to. An ECO stage that also repairs hold short of the 10 ps
+margin was tried on run 32's routed database. It inserted 33 hold buffers,
+but its detailed route, on eight threads beside CI, stopped twice on
+DRT-1231 (no access point, on ``u_output.g_row[0].g_entry[16].entry_q[14]``
+and ``u_framer.word_valid[0]``, both at their SE pins) after 16 and 55
+minutes, and the third attempt was stopped to leave time for sign-off. Run
+32 was therefore judged on its database before the ECO stage, and the ECO
+stage repairs misses alone again.
 
 Decision
 --------
 
 The committed top clock script is run 31's again (commit 99756fe), since
-that construction meets the skew limit, and the ECO stage keeps the hold
-repair. The top's share and the pin spread therefore stay open, with two
+that construction meets the skew limit, and so is the ECO stage. Hold at FF
+on the top therefore stays at about +1 ps, at the lock-up latch whose leaf
+the tree builder chooses. Clocking the latch from its feeding flop's net
+cures the hold but makes the latch one of the latest registers, and a hold
+margin repair after routing costs an ECO route of the top, which took over
+an hour here; neither is kept. The top's share and the pin spread therefore stay open, with two
 attempts recorded: delaying the tile pins to the west column (run 31) and
 the balanced trunk with the columns on their own root (run 32). A third
 needs both a faster west column tree (its gated flops 7 or 8 stages below

@@ -15,15 +15,7 @@ foreach corner $corners {
 }
 report_stage eco_before
 
-# Hold short of the repair margin is repaired here as well, because the
-# detailed route takes some of what the earlier repairs left. The routed tops
-# of runs 31 and 32 kept +0.9 and +0.7 ps at FF, the first at the lock-up
-# latch scan_lockup_6 and the second at scan_out[15].
-set hold_short 0
-foreach corner $corners {
-  if {[sta::worst_slack -corner $corner -min] < $hold_margin} { incr hold_short }
-}
-if {[slack_misses] || $hold_short} {
+if {[slack_misses]} {
   repair_routed
 }
 abutment_wires
