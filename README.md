@@ -34,7 +34,6 @@ of it. The changes are these.
   repeat stage for stage (record Repeatability of the tile's build). The
   tile of runs 30 and 31 is therefore not what the flow now builds, and has
   to be closed again.
-- The ECO stage of the top repairs hold short of 10 ps as well as misses.
 - The clocks check bounds the top's share of the insertion to the tile pins
   and their spread, and fails on run 31 (record Clock at the tile pins and
   hold at the top).
@@ -107,6 +106,11 @@ Known weaknesses:
   early arrivals out of a tile are never later than flat timing's. A tool
   that passes an instance derate down to the cells inside a hierarchical
   instance must leave that line out of a flat analysis.
+- Hold at FF on the routed top is about +1 ps, at a west-column lock-up
+  latch that the tree builder hangs on a late leaf. Clocking the latches from
+  their feeding flops' nets, or a hold-margin repair after routing, each cured
+  it in run 32 but broke the skew limit or cost over an hour of ECO routing
+  (record Clock at the tile pins and hold at the top).
 - The framer's FIFOs make the west column wire-bound. The top's detailed
   route takes about 2 hours on fourteen threads and up to 31 GB of memory
   (runs 28 to 32); run 32's was killed once by the kernel for lack of
