@@ -107,9 +107,10 @@ Known weaknesses:
   that passes an instance derate down to the cells inside a hierarchical
   instance must leave that line out of a flat analysis.
 - Hold at FF on the routed top is about +1 ps, at a west-column lock-up
-  latch that the tree builder hangs on a late leaf. Clocking the latches from
-  their feeding flops' nets, or a hold-margin repair after routing, each cured
-  it in run 32 but broke the skew limit or cost over an hour of ECO routing
+  latch that the tree builder hangs on a late leaf. In run 32, clocking the
+  latches from their feeding flops' nets cured it but made them the latest
+  registers and broke the skew limit, and a hold-margin repair after routing
+  inserted 33 buffers whose ECO route did not finish within 75 minutes
   (record Clock at the tile pins and hold at the top).
 - The framer's FIFOs make the west column wire-bound. The top's detailed
   route takes about 2 hours on fourteen threads and up to 31 GB of memory
