@@ -112,9 +112,37 @@ All 23 misses are at ``jet_out_data[1]``: the setup and hold slack of the
 ten hops (10 each), and the late arrival at the top's loads of both tiles
 whose output feeds the top (2) and the early arrival of one of them (1).
 
+Result on run 32
+----------------
+
+Run 32 rebuilt the top on these views and the model's early derate (record
+Clock at the tile pins and hold at the top). The check, run by hand with the
+recipes of the check targets on run 32's sign-off netlist and parasitics and
+run 30's tile, passed at every corner:
+
+======  ========  ==============  ====================================================
+Corner  Figures   Largest error   Model minus flat, by kind
+======  ========  ==============  ====================================================
+SS      3,812     8.25 ps         late arrival -0.66 to +2.72, early arrival -8.25
+                                  to +1.12, hop setup slack -2.65 to +1.26, hop hold
+                                  slack -8.25 to +2.11
+TT      3,812     6.45 ps         late arrival -1.15 to +2.17, early arrival -5.60
+                                  to +0.02, hop setup slack -1.90 to +1.07, hop hold
+                                  slack -6.45 to +0.66
+FF      3,812     4.91 ps         late arrival -1.58 to +1.79, early arrival -4.42
+                                  to -0.58, hop setup slack -1.48 to +0.94, hop hold
+                                  slack -4.91 to -0.30
+======  ========  ==============  ====================================================
+
+The required times at the top's drivers lay within 1.41 ps at every corner.
+The model's errors are pessimistic for hold but for at most 2.11 ps (SS),
+and within 2.72 ps either way for setup. The sign-off command timed run 32's
+top through these views with setup +19.6 ps at SS, on the scan hop from
+``u_tile_r1_c2/scan_out[3]`` to ``u_tile_r1_c3/scan_in[3]``, and hold +1.7
+ps at FF, at the input ``scan_in[14]``.
+
 Not checked
 -----------
 
-The sessions above used run 31's top, whose repairs were timed with the
-mean-delay views and without the model's early derate. The figures of a top
-built on the new views come from its own run.
+Run 32's trunk was not kept, so the next whole run checks the views again on
+the committed top.

@@ -117,6 +117,45 @@ minutes, and the third attempt was stopped to leave time for sign-off. Run
 32 was therefore judged on its database before the ECO stage, and the ECO
 stage repairs misses alone again.
 
+Sign-off of run 32
+------------------
+
+The sign-off command judged run 32's database before the ECO stage. It
+failed the clock slew at the re-clocked lock-up latches (86.3 ps at
+``scan_lockup_8/CLK`` at TT, against 60 ps, 5 of 15,166 pins), since each
+now hangs on a framer leaf net far from its place. It also failed levels and
+record at first, because the top's make had streamed the tile's GDS again
+from the same DEF, which gives new bytes. The tile's sign-off command was
+then run again on that GDS (SIGNOFF PASS, 28 checks), and the top's levels,
+power and record checks run alone passed (110.72 mW). Setup was +19.6 ps at
+SS and hold +1.7 ps at FF.
+
+The project's own checks on run 32, run by hand with the check targets'
+recipes on its sign-off netlist and parasitics (make would have rebuilt the
+tile, whose stamps follow later commits):
+
+===================  ======================================================
+Check                Result
+===================  ======================================================
+Liberty match        pass at SS, TT and FF, largest error 8.25 ps
+Clocks               fail: skew 101.8 ps at SS through the top; share
+                     260.5 ps, spread 35.8 ps at SS and 32.1 ps at FF
+Flat timing          fail: setup +19.3 ps at SS; hold -22.2 ps at FF
+                     (TNS -1,684.9 ps), from the scan inputs to the framer
+Cells                pass, 703,266 placed (top's own 39,210)
+Utilization, SLVT,   pass
+pass-through, IR
+Reset, tile and top  pass
+Scan shift, tile     pass, 8 chains, 5,873 flops
+===================  ======================================================
+
+The flat hold miss follows from the misaligned clock: the port budgets count
+from the mean clock arrival, which is taken over the top's own registers by
+the sign-off command, where the tiles are macros, and over every register in
+the flat session. With the tiles some 80 ps before the west column, the two
+means parted by that much, and the scan inputs' hold to the framer's flops,
++1.7 ps by the sign-off command, was -22.2 ps flat.
+
 Decision
 --------
 

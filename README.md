@@ -27,16 +27,18 @@ of it. The changes are these.
 - The tile's Liberty views keep the late clock-to-output delay, the top's
   constraints give the tile instances an early derate of 0.91, and the
   Liberty check reads both sessions at the same points (record Liberty views
-  against flat timing). On run 31's layout, 3,812 figures lay within 8.15 ps
-  at SS. The tile's sign-off command was run again on run 30's layout with
-  these views and gave SIGNOFF PASS.
+  against flat timing). On run 32, a top built on these views, every figure
+  lay within 8.25 ps at SS, TT and FF. The tile's sign-off command was run
+  again on run 30's layout with these views and gave SIGNOFF PASS.
 - The floorplans add fence members by name, which makes the tile's build
   repeat stage for stage (record Repeatability of the tile's build). The
   tile of runs 30 and 31 is therefore not what the flow now builds, and has
   to be closed again.
 - The clocks check bounds the top's share of the insertion to the tile pins
   and their spread, and fails on run 31 (record Clock at the tile pins and
-  hold at the top).
+  hold at the top). Run 32 tried a trunk balanced by construction, which
+  broke the skew limit through the top and flat hold at FF, and was not
+  kept.
 - The top bench checks each event's trailer cycle against the model, which
   catches top mutant 91, and the four-state reset runs drive every scan
   input unknown (records Output timing and concurrent cases, Unknown scan
@@ -62,7 +64,7 @@ of it. The changes are these.
 | Clock at the tile pins (clock budget) | top's share 245 ps, spread 15 ps | 298.9 ps and 24.7 ps at SS, spread 19.5 ps at FF | run 31, own check (`clocks`) | open (`signoff/pending`) |
 | Static IR drop | 1% tile, 2% top | 0.27% at the tile, 1.52% at the top (VDD), 1.77% in all | runs 30 and 31, sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
 | One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist (151 outputs, no miss) | run 30, pass-through check | met at the tile |
-| Tile Liberty against flat timing | within 10 ps | at SS, 3,812 figures within 8.15 ps, model minus flat -8.15 to +3.11 ps; TT and FF not yet compared with the present views | run 31's layout with the present views, own check (`liberty_match`) | open until a whole run (`signoff/pending`) |
+| Tile Liberty against flat timing | within 10 ps | 3,812 figures at each corner, largest error 8.25 ps at SS, 6.45 ps at TT, 4.91 ps at FF, pessimistic for hold but for at most 2.1 ps | run 32 (top on the present views), own check (`liberty_match`) | met on run 32; the committed top is run 31's trunk |
 
 Open items of the sign-off command, and the misses of the project's own
 checks, stand in `signoff/pending`.
