@@ -299,31 +299,27 @@ top's own drivers for the tiles' inputs, and by slack for the hops between
 abutted tiles. It reads both sessions with clock reconvergence pessimism
 removal off.
 
-======  ==============  ==========================  =====================================================
-Corner  Figures         Largest difference          Run
-======  ==============  ==========================  =====================================================
-SS      3,812           8.15 ps                     run 31's layout with the present views (record
-                                                    Liberty views against flat timing)
-TT      not compared                                run 31
-FF      7,356           6.19 ps                     run 31, with that run's views, whose clock-to-output
-                                                    tables took the mean of the late and early delays
-======  ==============  ==========================  =====================================================
+Run 32, a top built on the present views, gave the figures below, each as
+model minus flat (record Liberty views against flat timing). The model is
+pessimistic where a late arrival or a hold required time is positive, and
+where an early arrival, a setup required time or a slack is negative.
 
-The direction of each kind of error at SS is given as model minus flat.
+==================================  ===================  ===================  ===================
+Figure                              SS                   TT                   FF
+==================================  ===================  ===================  ===================
+Late arrival at an output (136)     -0.66 to +2.72 ps    -1.15 to +2.17 ps    -1.58 to +1.79 ps
+Early arrival at an output (136)    -8.25 to +1.12 ps    -5.60 to +0.02 ps    -4.42 to -0.58 ps
+Setup required at an input (180)    +0.83 to +1.41 ps    +0.89 to +1.12 ps    +0.89 to +0.95 ps
+Hold required at an input (180)     -0.05 to +0.43 ps    +0.24 to +0.58 ps    +0.28 to +0.55 ps
+Setup slack of a hop (1,590)        -2.65 to +1.26 ps    -1.90 to +1.07 ps    -1.48 to +0.94 ps
+Hold slack of a hop (1,590)         -8.25 to +2.11 ps    -6.45 to +0.66 ps    -4.91 to -0.30 ps
+Largest error                       8.25 ps              6.45 ps              4.91 ps
+==================================  ===================  ===================  ===================
 
-===============================  =====  ======================  ===================================
-Figure                           Count  Model minus flat        Direction
-===============================  =====  ======================  ===================================
-Late arrival at an output        136    -0.66 to +3.11 ps       mostly pessimistic for setup
-Early arrival at an output       136    -7.88 to +1.46 ps       mostly pessimistic for hold
-Setup required time at an input  180    +1.12 to +1.72 ps       optimistic for setup
-Hold required time at an input   180    +0.30 to +0.79 ps       pessimistic for hold
-Setup slack of a hop             1,590  -2.58 to +1.19 ps       mostly pessimistic
-Hold slack of a hop              1,590  -8.15 to +1.92 ps       mostly pessimistic
-===============================  =====  ======================  ===================================
-
-The models are thus optimistic by at most 1.72 ps for setup and 1.92 ps for
-hold at SS. A flat analysis reads ``lrj_top.v`` and ``lrj_tile.v``, with the
+The models are thus optimistic by at most 1.41 ps for setup and 2.11 ps for
+hold, both at SS, and otherwise pessimistic for hold by up to 8.25 ps,
+which a margin-critical hold path between tiles should be timed flat to
+recover. A flat analysis reads ``lrj_top.v`` and ``lrj_tile.v``, with the
 top's SPEF and the tile's SPEF read once under each tile instance. OpenSTA
 derates a hierarchical instance only through its leaf cells, so the
 constraints' line ``set_timing_derate -early 0.91 -cell_delay [get_cells
