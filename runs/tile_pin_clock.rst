@@ -146,7 +146,8 @@ Cells                pass, 703,266 placed (top's own 39,210)
 Utilization, SLVT,   pass
 pass-through, IR
 Reset, tile and top  pass
-Scan shift, tile     pass, 8 chains, 5,873 flops
+Scan shift           pass, tile 8 chains of 5,873 flops, top 17 chains of
+                     85,626 flops
 ===================  ======================================================
 
 The flat hold miss follows from the misaligned clock: the port budgets count
