@@ -17,8 +17,11 @@ set_load 10 [all_outputs]
 
 # Hop between abutted tiles. Each pass-through output of one tile comes from
 # a register through an inverter (SDFH has only QN) and the port buffer, and
-# the next tile takes it a few microns away. The tile clock pins are matched
-# to 15 ps, which both sides of the hop allow for. The latest figure is the
+# the next tile takes it a few microns away. The top matches the twelve tile
+# clock pins to 30 ps, which both sides of the hop allow for: its trunk gave
+# 24.7 ps at SS and 19.5 ps at FF (run 31), and two balanced trunks did not
+# match them to 15 ps (record Clock at the tile pins and hold at the top),
+# so the budget is the measured spread with 5 ps to spare. The latest figure is the
 # routed tile's slowest output with the setup uncertainty on top, because the
 # input side of the hop had 134 ps to spare at 180 ps and the output side
 # missed by 6 ps.
@@ -26,11 +29,11 @@ set_load 10 [all_outputs]
 #                            + wire 5 + register clock above the mean 15 + uncertainty 33
 #                            + margin 7 = 200
 #   earliest at the pin, FF: clk-to-q 20 + inverter 4 + buffer 6 = 30
-#   input delay  max = 200 + 15 = 215, min = 30 - 15 = 15
+#   input delay  max = 200 + 30 = 230, min = 30 - 30 = 0
 #   output delay max = 1111 - 200 = 911, min = -30
 set hop_latest 200
 set hop_earliest 30
-set pin_match 15
+set pin_match 30
 set hop_inputs [get_ports {rst_in_n sector_in* cons_in_* jet_in_* scan_in*}]
 set hop_outputs [get_ports {rst_out_n sector_out* cons_out_* jet_out_*}]
 set_input_delay {*}[at_mean_arrival clk] -max [expr {$hop_latest + $pin_match}] $hop_inputs

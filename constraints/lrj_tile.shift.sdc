@@ -15,10 +15,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# pass-through ports keep the functional hop budget
+# pass-through ports keep the functional hop budget, with the tile clock pins
+# matched to 30 ps as there
 set hop_latest 200
 set hop_earliest 30
-set pin_match 15
+set pin_match 30
 set hop_inputs [get_ports {rst_in_n sector_in* cons_in_* jet_in_*}]
 set hop_outputs [get_ports {rst_out_n sector_out* cons_out_* jet_out_*}]
 set_input_delay {*}[at_mean_arrival clk] -max [expr {$hop_latest + $pin_match}] $hop_inputs

@@ -10,11 +10,12 @@ import os
 import sys
 
 LIMITS = {"tile": (350.0, 80.0), "top": (595.0, 100.0)}
-# the specification's clock budget: the top's share is the whole insertion
-# less the tile's limit, and the tiles' hop constraints take their clock pins
-# as matched to 15 ps
-PIN_SHARE_LIMIT = 595.0 - 350.0
-PIN_SPREAD_LIMIT = 15.0
+# the specification's clock budget: the whole insertion of 595 ps is split
+# into 275 ps inside the tile and 320 ps from clk to the tile clock pins, and
+# the tiles' hop constraints take their clock pins as matched to 30 ps
+TILE_SHARE_LIMIT = 275.0
+PIN_SHARE_LIMIT = 595.0 - TILE_SHARE_LIMIT
+PIN_SPREAD_LIMIT = 30.0
 
 
 def fail(message):
@@ -69,6 +70,9 @@ for level, (insertion_limit, skew_limit) in LIMITS.items():
         print(f"FIGURE clock_registers_{level}_{corner} {len(registers)}")
         if insertion > insertion_limit:
             print(f"{level} {corner}: insertion {insertion:.1f} ps at {latest_pin}, limit {insertion_limit:g}")
+            failures += 1
+        if level == "tile" and insertion > TILE_SHARE_LIMIT:
+            print(f"tile {corner}: insertion {insertion:.1f} ps at {latest_pin}, the tile's share {TILE_SHARE_LIMIT:g}")
             failures += 1
         if skew > skew_limit:
             print(f"{level} {corner}: skew {skew:.1f} ps from {earliest_pin} to {latest_pin}, limit {skew_limit:g}")
