@@ -153,9 +153,11 @@ channel: the root, a repeater and two levels of buffers, each last buffer
 driving the ``clk`` pins of the two tiles of its column from half a tile width
 away. The inner second-level buffers drive two tile columns and the outer ones
 one tile column and a column's branch, so the pins are not matched by
-construction: they spread over 24.7 ps at SS on run 31, against the 15 ps
-that the tiles' hop constraints assume (record Clock at the tile pins and hold
-at the top). Branches from the trunk feed the west and east
+construction: they spread over 24.7 ps at SS on run 31. Two balanced trunks
+did not bring them to 15 ps (record Clock at the tile pins and hold at the
+top), so the budget below takes the measured spread and the measured share
+with a margin, and the tiles' hop constraints were re-closed on them.
+Branches from the trunk feed the west and east
 columns, whose flops get delay buffers that bring them to the middle of the
 tiles' register window. The M7 via
 stacks that join the top's M8 straps to the tiles' M6 pins are kept out of the
@@ -169,18 +171,27 @@ insertion.
 ==============================================  ======  ======
 Quantity                                        Budget  Limit
 ==============================================  ======  ======
-Insertion in the tile                           300 ps  350 ps
-Insertion from ``clk`` to the tile clock pins   245 ps  245 ps
-Insertion from ``clk`` to any register          545 ps  595 ps
+Insertion in the tile                           250 ps  275 ps
+Insertion from ``clk`` to the tile clock pins   300 ps  320 ps
+Insertion from ``clk`` to any register          550 ps  595 ps
 Skew in the tile                                70 ps   80 ps
-Arrival spread over the twelve tile clock pins  15 ps
-Top's own registers outside the tiles' window   15 ps
+Arrival spread over the twelve tile clock pins  30 ps   30 ps
 Skew over every ``clk`` register                100 ps  100 ps
 ==============================================  ======  ======
 
-The top's limit of 245 ps is the total limit of 595 ps less the tile's limit
-of 350 ps, so the total holds even with a tile at its own limit. The limits
-hold at every corner, and the slow corner binds the insertion.
+The requirements give the tile 350 ps of insertion and the whole design
+595 ps. The split above gives the tile 275 ps of the 595 ps and the top the
+other 320 ps, so the total holds with either level at its own limit. It
+follows the measured figures: the tile's insertion was 238.8 ps at SS
+(run 30, the project's clock check, each arrival midway between early and
+late), and the top's share 298.9 ps with the twelve pins spread over 24.7 ps
+(run 31). A plan of 245 ps for the top and 15 ps of spread, with the tile at
+its full 350 ps, was not met by the top's trunk. The tile's hop constraints
+take the pins as matched to 30 ps (``pin_match``), the project's clock check
+bounds the tile's insertion, the top's share and the spread by the limits
+above, and the limits hold at every corner; the slow corner binds the
+insertion. The skew limit of 100 ps counts the top's own registers too, which
+must therefore fall within the tiles' register window.
 
 Fabric clock
 ~~~~~~~~~~~~
@@ -194,26 +205,29 @@ Hold between tiles
 Every hop between abutted tiles is a register-to-register path of one cycle
 across two clock branches, and the top cannot add a buffer between the tiles.
 The hold requirement at the fast corner (0.77 V) is built up below for the
-scan flop SDFHx1. The tile insertion at FF is taken as half the 300 ps slow
-budget, which is the ratio of buffer delays between the SS and FF libraries.
+scan flop SDFHx1. The tile insertion at FF is taken as 150 ps (153.1 ps on
+run 30, the project's clock check).
 
 ===================================================  ======
 Term                                                 At FF
 ===================================================  ======
 Hold time of the capturing flop                      9 ps
 Hold uncertainty                                     8 ps
-Mismatch of the two tile clock pins                  15 ps
+Mismatch of the two tile clock pins                  30 ps
 Derate, 5% of about 150 ps on each branch            15 ps
 Derate on the trunk between the two taps             2 ps
-Required data arrival after the clock edge           49 ps
+Required data arrival after the clock edge           64 ps
 Clock-to-Q of the launching flop                     35 ps
-Delay that the path between the flops must add       14 ps
+Delay that the path between the flops must add       29 ps
 ===================================================  ======
 
-A pass-through input meets this because its register sits near the east edge
-of the receiving tile. The wire from the west pin crosses most of the tile and
-needs at least one repeater, which alone takes about 20 ps at FF. Any other
-register that samples a west input directly needs the same 14 ps.
+A pass-through input's register sits near the east edge of the receiving
+tile, so the wire from the west pin crosses most of the tile and needs at
+least one repeater, which alone takes about 20 ps at FF; the tile's hold
+repair adds the rest, as it does for any other register that samples a west
+input directly. The tile's constraints give each hop input a minimum input
+delay of 0 ps (30 ps earliest arrival less 30 ps of pin mismatch), so the
+tile's own sign-off holds every hop input to this requirement.
 
 A scan chain cannot meet it, because the last flop of one tile and the first
 flop of the next sit a few microns apart. Each ``scan_out`` therefore leaves

@@ -179,11 +179,12 @@ Clock at the tile pins
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The tile's constraints and views rest on three assumptions about its clock
-pin. Its neighbour's clock pin arrives within 15 ps of its own (``pin_match``
+pin. Its neighbour's clock pin arrives within 30 ps of its own (``pin_match``
 in the tile's constraints), the clock slew at the pin is 20 ps at SS, 15 ps at
 TT and 13 ps at FF (``flow/views.tcl``), and its own insertion is that of its
 views (min and max clock tree path). The top's share of the insertion is
-budgeted at 245 ps, the whole limit of 595 ps less the tile's 350 ps. The
+budgeted at 320 ps, the whole limit of 595 ps less the tile's share of
+275 ps (Floorplan, clocks and power, section Core clock). The
 figures below take each arrival midway between early and late.
 
 =============================================  ===========  ==============  ==============  ==============  ===
@@ -238,7 +239,7 @@ Budget                                              Value                       
 ==================================================  ==========================  ======================================
 Latest arrival at an output pin, SS                 200 ps (``hop_latest``)     output delay max 1111 - 200 = 911 ps
 Earliest arrival at an output pin, FF               30 ps (``hop_earliest``)    output delay min -30 ps
-Clock pin matching between neighbours               15 ps (``pin_match``)       input delay max 215 ps, min 15 ps
+Clock pin matching between neighbours               30 ps (``pin_match``)       input delay max 230 ps, min 0 ps
 ==================================================  ==========================  ======================================
 
 In the tile's own sign-off (run 30) the outputs met the latest arrival with
@@ -256,7 +257,7 @@ crosses most of the tile before its register, which gives the margin
 (Floorplan, clocks and power, section Hold between tiles). A capturing pin
 that arrives first takes the difference off the setup margin in the same way.
 
-When the tile pins are matched worse than 15 ps, the tile's budgets no longer
+When the tile pins are matched worse than 30 ps, the tile's budgets no longer
 cover the hop, and flat timing is the check. In run 31 the worst hop met with
 +156.7 ps of setup slack at SS (``sector_out[0]``, ``u_tile_r1_c4`` to
 ``u_tile_r1_c5``) and +34.3 ps of hold slack at FF (``cons_out_data[6]``,
@@ -452,7 +453,7 @@ Shift runs at 100 MHz on both clocks with ``scan_en`` high and ``hresetn``
 high. Every clock gate takes ``scan_en`` as its test enable, so the gates pass
 the clock during shift. At the tile, a scan output must reach its pin from
 5,000 to 5,600 ps after the mean clock, half a period after the rising edge
-through the latch, and a scan input allows the same window with 15 ps of pin
+through the latch, and a scan input allows the same window with 30 ps of pin
 matching on either side. The pass-through ports keep their functional hop
 budgets. Shift-mode timing of the top met with +906.5 ps of setup at SS and
 +0.9 ps of hold at FF (run 31).
