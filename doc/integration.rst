@@ -10,10 +10,12 @@ block runs on the core clock ``clk`` (900 MHz) and the fabric clock ``hclk``
 (200 MHz, asynchronous) in ASAP7. Its outline is 1,147.824 x 186.84 um and
 the tile's 163.728 x 89.640 um.
 
-Unless another run is named, the figures below come from the last complete
-sign-off runs, run 30 for the tile and run 31 for the top (record Sign-off
-from a clean checkout). The ports, the registers and what each reset does are
-specified in Imbabura-LRJ interface and are not repeated here.
+Each figure below names its run. The tile's come from run 33 (record
+Sign-off run of release 1.0), the tile that is handed off; the top's from
+run 31 (record Sign-off from a clean checkout), the last top whose sign-off
+has ended, which was built on run 30's tile, unless another run is named.
+The ports, the registers and what each reset does are specified in
+Imbabura-LRJ interface and are not repeated here.
 
 Hand-off
 --------
@@ -164,13 +166,15 @@ hclk    114.0 ps  85.1 ps   69.4 ps
 
 The project's clock check gives the insertion and skew over every ``clk``
 register. It takes each arrival midway between its early and late figures,
-so without the 5% derate.
+so without the 5% derate. The tile's limit is its share of 275 ps of the
+595 ps, which is tighter than the 350 ps that the requirements give the
+tile alone (section Clock at the tile pins).
 
 ================================  ======  ========  ========  =====
 Figure                            Limit   SS        FF        Run
 ================================  ======  ========  ========  =====
-Insertion in the tile             350 ps  238.8 ps  153.1 ps  30
-Skew in the tile                  80 ps   45.8 ps   33.8 ps   30
+Insertion in the tile             275 ps  240.6 ps  154.5 ps  33
+Skew in the tile                  80 ps   47.9 ps   35.5 ps   33
 Insertion through the top         595 ps  520.0 ps  354.1 ps  31
 Skew over every ``clk`` register  100 ps  82.3 ps   55.3 ps   31
 ================================  ======  ========  ========  =====
@@ -190,16 +194,15 @@ figures below take each arrival midway between early and late.
 =============================================  ===========  ==============  ==============  ==============  ===
 Figure                                         Budget (ps)  SS (ps)         TT (ps)         FF (ps)         Run
 =============================================  ===========  ==============  ==============  ==============  ===
-Arrival at the twelve tile clock pins          245          274.2 to 298.9  218.3 to 240.0  188.6 to 208.1  31
-Spread over the twelve pins                    15           24.7            21.7            19.5            31
-Most a pin arrives after its west neighbour    15           11.1            9.2             7.9             31
-Most a pin arrives before its west neighbour   15           20.4            17.7            15.7            31
+Arrival at the twelve tile clock pins          320          274.2 to 298.9  218.3 to 240.0  188.6 to 208.1  31
+Spread over the twelve pins                    30           24.7            21.7            19.5            31
+Most a pin arrives after its west neighbour    30           11.1            9.2             7.9             31
+Most a pin arrives before its west neighbour   30           20.4            17.7            15.7            31
 Clock slew at the pins                         see above    20.6 to 21.1    15.5 to 16.1    13.2 to 13.8    31
-Insertion inside the tile, from the views                   171.8 to 225.6  132.1 to 176.1  110.8 to 148.8  30
+Insertion inside the tile, from the views                   171.4 to 227.2  131.8 to 177.6  110.4 to 150.1  33
 =============================================  ===========  ==============  ==============  ==============  ===
 
-The pins that arrive more than 15 ps before their west neighbour are those of
-c5 in both rows. The SS and FF arrivals come from the flat sessions of the
+The SS and FF arrivals come from the flat sessions of the
 project's clock check. The TT column and the slews were read in a timing
 session of run 31's top with the tile views of each corner.
 
@@ -242,10 +245,10 @@ Earliest arrival at an output pin, FF               30 ps (``hop_earliest``)    
 Clock pin matching between neighbours               30 ps (``pin_match``)       input delay max 230 ps, min 0 ps
 ==================================================  ==========================  ======================================
 
-In the tile's own sign-off (run 30) the outputs met the latest arrival with
-+3.6 ps of setup slack at SS (``jet_out_data[47]``) and the earliest with
-+25.1 ps of hold slack at FF (``jet_out_data[7]``). The inputs met the
-earliest arrival with +12.9 ps of hold slack at FF (``cons_in_data[65]``).
+In the tile's own sign-off (run 33) the outputs met the latest arrival with
++4.7 ps of setup slack at SS (``jet_out_data[40]``) and the earliest with
++26.6 ps of hold slack at FF (``jet_out_data[7]``). The inputs met the
+earliest arrival with +9.1 ps of hold slack at FF (``cons_in_data[28]``).
 
 Hold across a hop depends on matched arrival. The launching register's clock
 follows one tile's pin and the capturing register's clock the other's, and the
@@ -280,14 +283,14 @@ are shorter, because the kit's early pin capacitances are about three quarters
 of the late ones, and one table cannot hold both. The top's constraints
 therefore give the tile instances an early cell derate of 0.91 in place of
 0.95. The Liberty step reports the smallest ratio of early to late delay over
-every output, and 0.95 times that ratio bounds the derate (run 30's tile):
+every output, and 0.95 times that ratio bounds the derate (run 33's tile):
 
 ======  ===================================  ============================
 Corner  Smallest early to late ratio         Largest early derate allowed
 ======  ===================================  ============================
-SS      0.9610 (``cons_out_valid``)          0.9130
-TT      0.9640 (``cons_out_valid``)          0.9158
-FF      0.9661 (``cons_out_data[54]``)       0.9178
+SS      0.9603 (``cons_out_valid``, fall)    0.9123
+TT      0.9634 (``cons_out_valid``, rise)    0.9152
+FF      0.9660 (``cons_out_valid``, rise)    0.9177
 ======  ===================================  ============================
 
 Each view's ``comment`` line names how its clock-to-output tables were made,
@@ -377,8 +380,8 @@ Hold WNS, FF            +0.9 ps              +0.9 ps              31
 
 The sign-off command times the tiles by their views. The worst hold path at
 FF ends at the D pin of the lock-up latch ``scan_lockup_6`` in both modes
-(run 31). The tile alone met setup with +3.6 ps at SS and hold with +12.9 ps
-at FF (run 30).
+(run 31). The tile alone met setup with +4.7 ps at SS and hold with +9.1 ps
+at FF (run 33).
 
 Resets
 ------
@@ -518,19 +521,18 @@ events.
 Open items
 ----------
 
-- In run 31 the top's share of the insertion to the tile pins and the spread
-  over those pins exceed their budgets (section Clock at the tile pins). The
-  insertion through the top stays within its limit, and flat timing meets
-  every hop (section Hops between tiles). The committed trunk balances the
-  tile pins and delays none of them, and its figures come from its own run.
+- The tile's hop constraints take the twelve tile clock pins as matched to
+  30 ps, and the budget gives the top 320 ps of insertion to those pins
+  (section Clock at the tile pins). Run 31's trunk, which is the committed
+  one, gave 298.9 ps and 24.7 ps at SS, within both. The tile handed off
+  (run 33) was closed on these constraints; the top built on it (run 34)
+  has not yet been judged, so the clocks check has not yet been run on the
+  pair that is handed off.
 - The top's hold margin at FF is thin (section Constraints).
-- The views of the record Liberty views against flat timing were compared
-  with flat timing at SS only, on run 31's layout, whose repairs were timed
-  with the earlier views. TT has not been compared on any layout.
-- The tile's floorplan now adds the band registers to their group in name
-  order (record Repeatability of the tile's build). The tile of runs 30 and 31
-  is therefore no longer what the flow builds, and a rebuilt tile is closed
-  again in its own run.
+- The Liberty views were compared with flat timing at SS, TT and FF on run
+  32's top, which was built on run 30's tile (section Tile timing models).
+  The views of run 33's tile have not yet been compared on a top built with
+  them.
 - An event whose two streams both lose their ``last`` word stays open until
   the next core reset, because the pairing window starts only at a ``last``
   word.

@@ -78,3 +78,14 @@ first 16 hex digits of each) are::
 Through placement they equal the hashes of the fixed flow's builds in the
 record Repeatability of the tile's build, made on another machine before the
 tile's constraints changed; from the clock tree on, the constraints differ.
+
+Release bars at the tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lrj_tile.toml --release --out
+build/signoff/lrj_tile.release -j 6`` was run in the same checkout on run
+33's databases, beside the top's build, from 07:10 to 07:29 UTC. It gave
+SIGNOFF PASS with the same 28 checks passed and the same figures as the
+whole run, while the pending list held the project's own ``clocks`` row
+(the release bars judge only rows of the sign-off command's own checks).
+The configuration lists no fault for release runs.
