@@ -86,6 +86,6 @@ Release bars at the tile
 build/signoff/lrj_tile.release -j 6`` was run in the same checkout on run
 33's databases, beside the top's build, from 07:10 to 07:29 UTC. It gave
 SIGNOFF PASS with the same 28 checks passed and the same figures as the
-whole run, while the pending list held the project's own ``clocks`` row
-(the release bars judge only rows of the sign-off command's own checks).
+whole run, while the pending list held the project's own ``clocks`` row,
+which did not stand in the way of the bars.
 The configuration lists no fault for release runs.
