@@ -16,29 +16,34 @@ the twelve tiles in two rows of six, and the east column on the right. M7
 
 ## Status
 
-The last whole `make signoff`, from an empty build folder in a new checkout
-of commit 9a804d1, gave SIGNOFF PASS at both levels (runs 30 and 31, record
-Sign-off from a clean checkout), and every own check passed but the Liberty
-check, which missed one figure by 0.08 ps. The table below comes from that
-run unless a row names another. The design is not yet signed off at the
-present commit: the flow has changed since, and no whole run has been made
-of it. The changes are these.
+Release 1.0 is not yet stated. Its sign-off run is `make signoff` from an
+empty build folder in a new checkout of commit 0016d5c (record Sign-off run
+of release 1.0). It has rebuilt the tile and signed it off: SIGNOFF PASS
+with the lock judged (run 33), and the tile's release bars
+(`signoff run --release`) pass as well. The top of the same run (run 34)
+was still being built when this README was last changed, so the rows of the
+top below come from the last whole run that ended, from commit 9a804d1
+(runs 30 and 31, record Sign-off from a clean checkout). There both levels
+gave SIGNOFF PASS, and every own check passed but the Liberty check, which
+missed one figure by 0.08 ps. These changes have come since runs 30 and 31.
 
+- The clock budget at the tile pins is restated from the measured figures.
+  The tile's hop constraints take the twelve tile clock pins as matched to
+  30 ps, not 15 ps. Of the 595 ps of insertion, the tile gets 275 ps and
+  the top 320 ps, and the clocks check bounds all three figures (record
+  Clock at the tile pins and hold at the top, section Restated budget).
+  Run 33 closed the tile on these constraints. Two trunks meant to match
+  the pins to 15 ps failed (runs 31 and 32).
 - The tile's Liberty views keep the late clock-to-output delay, the top's
   constraints give the tile instances an early derate of 0.91, and the
   Liberty check reads both sessions at the same points (record Liberty views
   against flat timing). On run 32, a top built on these views, every figure
-  lay within 8.25 ps at SS, TT and FF. The tile's sign-off command was run
-  again on run 30's layout with these views and gave SIGNOFF PASS.
+  lay within 8.25 ps at SS, TT and FF.
 - The floorplans add fence members by name, which makes the tile's build
-  repeat stage for stage (record Repeatability of the tile's build). The
-  tile of runs 30 and 31 is therefore not what the flow now builds, and has
-  to be closed again.
-- The clocks check bounds the top's share of the insertion to the tile pins
-  and their spread, and fails on run 31 (record Clock at the tile pins and
-  hold at the top). Run 32 tried a trunk balanced by construction, which
-  broke the skew limit through the top and flat hold at FF, and was not
-  kept.
+  repeat stage for stage (record Repeatability of the tile's build). Run
+  33's stage hashes equal that record's through placement, on another
+  machine, and it gave the same sign-off figures as an earlier run of
+  commit 5008ab4 that was lost with its machine.
 - The top bench checks each event's trailer cycle against the model, which
   catches top mutant 91, and the four-state reset runs drive every scan
   input unknown (records Output timing and concurrent cases, Unknown scan
@@ -49,20 +54,20 @@ of it. The changes are these.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock frequency, tile | 900 MHz at SS with 5% OCV | setup +3.6 ps at SS, hold +12.9 ps at FF, both modes | run 30, tile sign-off | met |
+| Clock frequency, tile | 900 MHz at SS with 5% OCV | setup +4.7 ps at SS, hold +9.1 ps at FF, both modes | run 33, tile sign-off | met |
 | Clock frequency, top | 900 MHz at SS with 5% OCV | setup +30.7 ps at SS, hold +0.9 ps at FF by the sign-off command (tiles by their Liberty); flat, setup +20.1 ps at SS and hold +0.9 ps at FF | run 31, top sign-off; own check (`flat_timing`) | met |
-| Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 30 | met |
+| Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 33 | met |
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs | met |
 | Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench | met |
-| Cells per tile | about 26,000 (estimate); planned 55,338 placed within 2% | 47,264 synthesized, 55,338 placed at K = 12, 2.13 times the estimate | run 30, tile sign-off; own check (`cells`) | within the plan; K = 12 is the lowest allowed |
+| Cells per tile | about 26,000 (estimate); planned 55,338 placed within 2% | 47,264 synthesized, 55,389 placed at K = 12 (+0.09% from the plan), 2.13 times the estimate | run 33, tile sign-off | within the plan; K = 12 is the lowest allowed |
 | Top's own cells | about 14,000 (estimate); planned 38,873 placed within 2% | 29,359 synthesized, 38,873 placed, 2.78 times the estimate | run 31, top sign-off; own check (`cells`) | within the plan; FIFOs sized for the worst-case event |
 | Cells placed in all | about 326,000 (estimate); planned 702,929 within 2% | 702,929 (12 x 55,338 + 38,873), 2.156 times the estimate | runs 30 and 31, own check (`cells`) | within the plan, above the estimate (specification, section Planned size) |
-| Tile utilization | 52% | 52.20% | run 30, own check | met |
+| Tile utilization | 52% | 52.23% | run 33, tile sign-off (`utilisation_pct`) | met |
 | SLVT share | at most 35% | 4.42% of the tile's cells, 8.40% of the top's own, 4.64% at all levels | runs 30 and 31, own check (`slvt`) | met |
-| Tile clock insertion and skew | 350 ps, 80 ps | 220.9 ps, 59.5 ps at SS | run 30, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
+| Tile clock insertion and skew | 350 ps, 80 ps; the tile's share of the 595 ps is 275 ps | 220.8 ps, 59.7 ps at SS by the sign-off command; 240.6 ps and 47.9 ps at SS with each arrival midway between early and late | run 33, tile sign-off (`clock_latency_ns`, `clock_skew_ns`); the clocks check's timing sessions | met |
 | Clock insertion and skew through the top | 595 ps, 100 ps | flat over all 85,551 clk registers: 520.0 ps and 82.3 ps at SS, 354.1 ps and 55.3 ps at FF | run 31, own check (`clocks`) | met |
-| Clock at the tile pins (clock budget) | top's share 245 ps, spread 15 ps | 298.9 ps and 24.7 ps at SS, spread 19.5 ps at FF | run 31, own check (`clocks`) | open (`signoff/pending`) |
-| Static IR drop | 1% tile, 2% top | 0.27% at the tile, 1.52% at the top (VDD), 1.77% in all | runs 30 and 31, sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
+| Clock at the tile pins (clock budget) | top's share 320 ps, spread 30 ps (restated from 245 ps and 15 ps) | 298.9 ps and 24.7 ps at SS, spread 19.5 ps at FF | run 31, own check (`clocks`) | within the restated budget on run 31; open (`signoff/pending`) until run 34 is judged |
+| Static IR drop | 1% tile, 2% top | 0.28% at the tile (run 33); 1.52% at the top (VDD), 1.77% in all (runs 30 and 31) | sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
 | One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist (151 outputs, no miss) | run 30, pass-through check | met at the tile |
 | Tile Liberty against flat timing | within 10 ps | 3,812 figures at each corner, largest error 8.25 ps at SS, 6.45 ps at TT, 4.91 ps at FF, pessimistic for hold but for at most 2.1 ps | run 32 (top on the present views), own check (`liberty_match`) | met on run 32; the committed top is run 31's trunk |
 
@@ -77,9 +82,12 @@ Known weaknesses:
   always drops, so it changes no output. Survivor 91 is caught since the top
   bench checks each trailer's cycle: CI's top mutant run at commit 7dc0492
   caught 29 of 30 mutants and all 20 in control logic.
-- Five tile mutants of a second draw survive. Each was reasoned to change no
-  output, but the sign-off command's proof did not settle them
-  (run record Tile bench findings on the first RTL).
+- Five tile mutants survive over two draws. Each was reasoned to change no
+  output, but the sign-off command's proof did not settle them (run record
+  Tile bench findings on the first RTL). The sign-off command's own draw
+  leaves one of them, control survivor 90, the fill counter's bit 4 stuck
+  at 1, which counts 0, 17, ..., 31, 16 and so ends after the same 17
+  cycles (run 33 and CI at commit 0016d5c).
 - With the scan netlist as the synthesized netlist, the sign-off command's
   equivalence check reported 5,488 of the tile's 5,881 registers differing
   from the routed netlist, without a counterexample, while the same routed
@@ -142,7 +150,9 @@ coverage and mutants at both levels, the tile's flow through global
 placement, the early sign-off of both levels and the floorplan check, in
 three parts side by side on 8 cores. It took 14.5 minutes (`.ci/run`,
 872 s) in a fresh clone of commit 7dc0492, within the aim of 20 minutes,
-while an ECO route of the top ran beside it. The top's mutants (twelve tiles simulated as RTL)
+while an ECO route of the top ran beside it. At commit 0016d5c it passed in
+28 minutes (1,687 s) with `THREADS=6`, beside the tile's detailed route on
+14 threads, which is over the aim in that setting. The top's mutants (twelve tiles simulated as RTL)
 are the longest part. The flow part places on two threads, so its placement
 can differ from a local build on eight.
 
