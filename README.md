@@ -164,10 +164,12 @@ at the top, runs the project's own checks on the final netlists (cells,
 utilization, SLVT share, clock insertion and skew, pass-through cycles, flat
 timing, the tile's Liberty against flat timing, the IR split, the four-state
 reset runs and the scan shift through every chain), and writes one verdict a
-line to `build/signoff/summary.txt`. It takes about five hours and runs
-outside CI. `make handoff`, after it, copies the signed-off views of both
-levels into `build/handoff/` with a manifest, and stops unless each file is
-the one that sign-off judged.
+line to `build/signoff/summary.txt`. It runs outside CI. It took 5 hours
+on the machine of runs 30 and 31; on the slower machine of runs 33 and 34
+the tile alone took 2.5 hours to the end of its sign-off (record Sign-off
+run of release 1.0). `make handoff`, after it, copies the signed-off views
+of both levels into `build/handoff/` with a manifest, and stops unless each
+file is the one that sign-off judged.
 The detailed routes of the top (`TOP_ROUTE_THREADS`) and of the tile's route
 and ECO stages (`TILE_ROUTE_THREADS`) run on 14 threads, every other stage on
 `THREADS` (8 unless given).
