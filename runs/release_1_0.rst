@@ -89,3 +89,18 @@ SIGNOFF PASS with the same 28 checks passed and the same figures as the
 whole run, while the pending list held the project's own ``clocks`` row,
 which did not stand in the way of the bars.
 The configuration lists no fault for release runs.
+
+Top (run 34)
+------------
+
+The top's build began when the tile's sign-off run ended, at 07:10 UTC.
+Stage times, from the stage databases' times::
+
+    synthesis to place    8 minutes   setup +7.8 ps at SS, 86% utilization
+    clock tree            10 minutes  217 hold buffers; setup +7.6 ps at SS
+    global route          13 minutes  187 hold buffers; setup +19.4 ps at SS
+    detailed route        from 07:41  14 threads; 22,914 markers after the first pass (run 31: 22,653),
+                                      3,045 after the second, 1,467 after the third
+
+Its detailed route was in its fourth pass at 10:00 UTC, using up to 31 GB.
+The rest of this section is written once the run ends.
