@@ -53,3 +53,14 @@ build/checks/timing/%/summary.txt: $$(call timing_inputs_$$(call timing_level,$$
 	  $(STA) scripts/timing_reports.tcl > $(@D)/session.log 2>&1 || { tail -n 5 $(@D)/session.log; exit 1; }
 
 kit_corner = $(if $(filter %_ss,$(1)),SS,$(if $(filter %_tt,$(1)),TT,FF))
+
+# A report, not a check: the figures of the integration notes on the clock at
+# the tile pins, after make signoff (scripts/clock_report.py).
+.PHONY: clock-report
+clock-report: $(foreach corner,ss tt ff,build/checks/clock_pins/$(corner).tsv) build/checks/timing/top_ss/summary.txt build/checks/timing/top_ff/summary.txt
+	$(PYTHON) scripts/clock_report.py | tee build/checks/clock_pins/report.txt
+
+build/checks/clock_pins/%.tsv: build/lrj_top/final/final.odb build/lrj_tile/views/lrj_tile_%.lib scripts/tile_pin_report.tcl scripts/timing_design.tcl constraints/lrj_top.func.sdc build/kit/unpacked
+	mkdir -p $(@D)
+	CORNER=$* TOP_NETLIST=$(call netlist_of,lrj_top,$(call kit_corner,_$*)) TOP_SPEF=$(call spef_of,lrj_top,$(call kit_corner,_$*)) \
+	  $(STA) scripts/tile_pin_report.tcl > $(@D)/$*.log 2>&1 || { tail -n 5 $(@D)/$*.log; exit 1; }
