@@ -194,17 +194,20 @@ figures below take each arrival midway between early and late.
 =============================================  ===========  ==============  ==============  ==============  ===
 Figure                                         Budget (ps)  SS (ps)         TT (ps)         FF (ps)         Run
 =============================================  ===========  ==============  ==============  ==============  ===
-Arrival at the twelve tile clock pins          320          274.2 to 298.9  218.3 to 240.0  188.6 to 208.1  31
-Spread over the twelve pins                    30           24.7            21.7            19.5            31
-Most a pin arrives after its west neighbour    30           11.1            9.2             7.9             31
-Most a pin arrives before its west neighbour   30           20.4            17.7            15.7            31
-Clock slew at the pins                         see above    20.6 to 21.1    15.5 to 16.1    13.2 to 13.8    31
+Arrival at the twelve tile clock pins          320          274.3 to 299.0  218.3 to 240.1  188.6 to 208.2  34
+Spread over the twelve pins                    30           24.7            21.7            19.5            34
+Most a pin arrives after its west neighbour    30           11.1            9.2             7.9             34
+Most a pin arrives before its west neighbour   30           20.4            17.7            15.7            34
+Clock slew at the pins                         see above    20.7 to 21.2    15.6 to 16.2    13.2 to 13.9    34
 Insertion inside the tile, from the views                   171.4 to 227.2  131.8 to 177.6  110.4 to 150.1  33
 =============================================  ===========  ==============  ==============  ==============  ===
 
-The SS and FF arrivals come from the flat sessions of the
-project's clock check. The TT column and the slews were read in a timing
-session of run 31's top with the tile views of each corner.
+The figures of run 34 come from ``make clock-report``
+(``scripts/tile_pin_report.tcl`` and ``scripts/clock_report.py``), which
+times the top with the tile views of each corner, as the Liberty check's
+session does; the clocks check reads the same session at SS and FF. The
+slew is the rising slew, early and late. Run 31, on the same trunk, gave
+the same figures within 0.1 ps.
 
 The top's own registers must fall inside the window of the tiles' registers,
 because the skew limit counts all of them. In run 31, measured against the

@@ -99,8 +99,25 @@ Stage times, from the stage databases' times::
     synthesis to place    8 minutes   setup +7.8 ps at SS, 86% utilization
     clock tree            10 minutes  217 hold buffers; setup +7.6 ps at SS
     global route          13 minutes  187 hold buffers; setup +19.4 ps at SS
-    detailed route        from 07:41  14 threads; 22,914 markers after the first pass (run 31: 22,653),
-                                      3,045 after the second, 1,467 after the third
+    detailed route        2 h 44 min  14 threads, 26 h 27 min of processor time, peak 33.0 GB;
+                                      22,914 markers after the first pass (run 31: 22,653), 0 after the sixth
+    ECO, final and GDS    8 minutes   no miss to repair; 1,590 abutment wires
+    sign-off command      from 10:34
 
-Its detailed route was in its fourth pass at 10:00 UTC, using up to 31 GB.
-The rest of this section is written once the run ends.
+The final database has +5.0 ps of setup at SS and +1.5 ps of hold at FF by
+the flow's extraction. The worst setup paths end at ``scan_in[3]`` of the c5
+tiles, the scan hop from c4 timed through the views in functional mode;
+run 31 had +30.7 ps. The worst hold path ends at the D pin of the lock-up
+latch ``scan_lockup_6``, as in run 31 (+0.9 ps there).
+
+The clock at the twelve tile clock pins, from ``make clock-report`` (the top
+timed with the tile views of each corner, each arrival midway between early
+and late)::
+
+    corner   share (ps)      spread  after west  before west  slew (ps)
+    SS       274.3 to 299.0  24.7    11.1        20.4         20.7 to 21.2
+    TT       218.3 to 240.1  21.7     9.2        17.7         15.6 to 16.2
+    FF       188.6 to 208.2  19.5     7.9        15.7         13.2 to 13.9
+
+The top's share of 299.0 ps and the spread of 24.7 ps lie within the
+restated budget of 320 ps and 30 ps.

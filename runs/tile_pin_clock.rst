@@ -206,6 +206,8 @@ Run 33 (record Sign-off run of release 1.0) rebuilt the tile on these
 constraints from an empty build folder. The tighter hold budget on the hop
 inputs cost hold margin, not a miss: the sign-off command gave +9.1 ps at FF
 at ``cons_in_data[28]``, where run 30 had +12.9 ps, and setup +4.7 ps at SS.
-The top of the same run (run 34), with the trunk of run 31, was still being
-built when this section was written; the clocks check's figures on it are
-added here once it ends.
+The top of the same run (run 34), built on run 33's tile with the trunk of
+run 31, gave at the tile pins (``make clock-report``, each arrival midway
+between early and late) a share of 274.3 to 299.0 ps and a spread of
+24.7 ps at SS, and 19.5 ps of spread at FF, within 0.1 ps of run 31 and
+within the restated budget of 320 ps and 30 ps.
