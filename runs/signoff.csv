@@ -20,11 +20,11 @@ lrj_top,core_area_um2,213840
 lrj_top,die_area_um2,214459
 lrj_top,excepted_endpoints,456
 lrj_top,exceptions,11
-lrj_top,hold_slack_ns,0.002467
+lrj_top,hold_slack_ns,0.001455
 lrj_top,max_delays_ns,1.111
 lrj_top,period_ns,1.111
 lrj_top,power_mw,110.651
-lrj_top,setup_slack_ns,0.032103
+lrj_top,setup_slack_ns,0.004956
 lrj_top,synth_cells,29359
 lrj_top,timed_endpoints,64751
 lrj_top,wire_length_um,661023
