@@ -109,7 +109,7 @@ Offset   Name             Type  Reset       Contents
 0x004    JET_THRESHOLD    RW    0x00000050  15:0 jet threshold in pt units (20 GeV)
 0x008    R2               RW    0x0000CD2C  20:0 square of the clustering radius, in (pi/720)^2 units (R = 1.0)
 0x00C    BAND             RW    0x00000078  7:0 overlap band in phi units; bits 7:0 of a write are taken, and a value above 240 stores 240
-0x010    STATUS           RO    0           sticky flags since the core reset: 0 early event, 1 unpaired event, 2 words dropped, 3 FIFO overflow, 4 slot cleared
+0x010    STATUS           RO    0           sticky flags since the core reset: 0 early event, 1 unpaired event, 2 words dropped beyond ``N_WORDS`` or misaligned, 3 words dropped at a full FIFO, a left-out event's included, 4 slot cleared
 0x014    EVENTS_ACCEPTED  RO    0           15:0 accepted events, saturating
 0x018    EVENTS_ABORTED   RO    0           15:0 unpaired and early events, saturating
 0x01C    WORDS_DROPPED    RO    0           15:0 words dropped beyond N_WORDS, misaligned, or at a full FIFO, saturating

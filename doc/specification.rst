@@ -227,8 +227,10 @@ refused and every evicted constituent.
 A trailer closes capture. Without the abort bit it hands the buffer and the
 event's parameters to the clustering engine. With the abort bit the event is
 discarded and the tile sends nothing for it. The engine must be idle when a
-trailer arrives. The sequencer's spacing of accepted events guarantees this,
-and the tile's behaviour is not defined otherwise.
+trailer without the abort bit arrives. The sequencer's spacing of accepted
+events guarantees this, and the tile's behaviour is not defined otherwise. A
+header, data words and an abort trailer that arrive while the engine is busy
+leave its event undisturbed.
 
 Clustering
 ~~~~~~~~~~
@@ -310,19 +312,21 @@ that has ``last`` set. The event closes when both parts have ended:
   abort trailer, and is counted as unpaired. The stream that has not ended
   continues with the next event.
 - An event that closes less than ``T_EVENT`` cycles after the previous
-  accepted event closed is closed with an abort trailer and counted as
-  early. Closing time is the cycle of the later ``last``.
+  accepted event closed, one left out of the rows included, is closed with an
+  abort trailer and counted as early. Closing time is the cycle of the later ``last``.
 
 Only the first ``N_WORDS`` words of each stream's part are sent; later words
 are dropped and counted, though their ``last`` still ends the part. A word on
-a stream whose part has ended while the event is still open is dropped and
-counted as misaligned.
+a stream whose part has ended while the event is still open, its closing
+cycle included, is dropped and counted as misaligned.
 
 Each row has a FIFO of 64 words between the framer and the row's first tile.
 The depth holds an event of ``N_WORDS`` words on each stream that are all
 eligible for both rows, sent back to back, when the previous event's words
 have left the FIFO. A word is written only while its FIFO holds at most 62
-words, counting the words written earlier in the same cycle. When a header
+words, counting the words written earlier in the same cycle. A word counts
+from the cycle in which it is written until the cycle before it is on the
+first tile's ``cons_in``. When a header
 finds either row's FIFO above that level, the whole event (header, copies and
 trailer) is left out of both rows, because a trailer lost in one row alone
 would make the output stage pair different events from the two rows. Every
@@ -510,7 +514,8 @@ That is ``144 + 17 K`` cycles, 348 at K = 12 and 416 at K = 16, against the
 limit of 450. Within that budget the trailer's cycle is exact. It follows
 from the cycles of the input words and from the configuration that the
 event's header takes, by the rules below. Cycles are counted at rising edges of
-``clk``, and an input word belongs to the cycle of the edge that samples it.
+``clk``, and an input word belongs to the cycle of the edge that samples it
+and an output word to the cycle of the edge that launches it.
 
 - Framer. A row word is written into its row FIFO in the cycle after the
   input cycle that it comes from. For the header that is the event's first

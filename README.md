@@ -58,7 +58,7 @@ missed one figure by 0.08 ps. These changes have come since runs 30 and 31.
 | Clock frequency, top | 900 MHz at SS with 5% OCV | setup +30.7 ps at SS, hold +0.9 ps at FF by the sign-off command (tiles by their Liberty); flat, setup +20.1 ps at SS and hold +0.9 ps at FF | run 31, top sign-off; own check (`flat_timing`) | met |
 | Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 33 | met |
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs | met |
-| Last constituent in to last jet out | at most 450 cycles | 289 worst (`bench_max_latency_cycles`) | top bench | met |
+| Last constituent in to last jet out | at most 450 cycles | 289, the largest in run 31's top bench (`bench_max_latency_cycles`) | top bench in run 31 | met |
 | Cells per tile | about 26,000 (estimate); planned 55,338 placed within 2% | 47,264 synthesized, 55,389 placed at K = 12 (+0.09% from the plan), 2.13 times the estimate | run 33, tile sign-off | within the plan; K = 12 is the lowest allowed |
 | Top's own cells | about 14,000 (estimate); planned 38,873 placed within 2% | 29,359 synthesized, 38,873 placed, 2.78 times the estimate | run 31, top sign-off; own check (`cells`) | within the plan; FIFOs sized for the worst-case event |
 | Cells placed in all | about 326,000 (estimate); planned 702,929 within 2% | 702,929 (12 x 55,338 + 38,873), 2.156 times the estimate | runs 30 and 31, own check (`cells`) | within the plan, above the estimate (specification, section Planned size) |
