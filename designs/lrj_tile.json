@@ -45,6 +45,7 @@
       "+test=workload +seed=3 +sector=4",
       "+test=reset +seed=4 +sector=1",
       "+test=busy_jets +seed=5 +sector=10",
+      "+test=short_reset +seed=6 +sector=7",
       "+test=distances +sector=5",
       "+test=sectors"
     ]

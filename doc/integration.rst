@@ -399,6 +399,8 @@ step with its own clock, within the input budget of its mode (500 ps for
 ``rst_n`` is registered once in the top and reaches the tiles of a row one
 cycle per tile, like the streams. Each row's side of the output stage takes
 the ``rst_out_n`` of the row's last tile, so it leaves reset with that tile.
+The merge and the output register stay in reset until both rows' sides have
+been reset, so a core reset of one cycle also clears the output stage.
 ``hresetn`` goes directly to the AHB-Lite address-phase and response
 registers, so the slave accepts a transfer in the first cycle after the
 reset. Only the copy of a reset that enters the other domain passes a

@@ -83,7 +83,8 @@ scan_out          out   8      scan chain outputs
 not. ``jet_out_valid`` and ``jet_out_data`` are the inputs of the cycle
 before, except in a cycle after ``jet_in_valid`` was low in which the tile
 sends a word of its own. Both valids are low in a cycle after ``rst_out_n``
-was low, so a tile in reset passes no word on.
+was low, so a tile in reset passes no word on. The tile's own words wait one
+cycle longer, until its units are out of reset.
 
 The top ties ``sector_in`` of the first tile of row 0 to 0 and of row 1 to 6,
 and ``jet_in_valid`` of both first tiles to 0. A tile's own reset is its
@@ -138,7 +139,8 @@ Resets
 ------
 
 Each domain has its own synchronous reset, driven by the chip's reset
-controller and deasserted in step with its own clock. The other domain keeps
+controller and deasserted in step with its own clock. A reset of one cycle
+has the full effect. The other domain keeps
 running while one is in reset. No port accepts a transfer while the logic
 behind it is in reset.
 

@@ -20,6 +20,7 @@ module lrj_output (
 
   logic                  east_rst_q;
   logic                  shared_rst_n;
+  logic [1:0]            row_waiting_q;
   logic [1:0]            available;
   logic [1:0]            summary;
   logic [1:0]            request;
@@ -143,11 +144,23 @@ module lrj_output (
   assign granted = grant[1] ? head[1][ENTRY_BITS-2:0] : head[0][ENTRY_BITS-2:0];
 
   // the shared part leaves reset with the later row
+  // a row that has not yet seen the reset wave still holds words of the cut event, so a
+  // core reset shorter than the wave's way to the rows keeps the shared part waiting for it.
   always_ff @(posedge clk) begin
     east_rst_q <= core_rst_n;
   end
 
-  assign shared_rst_n = east_rst_q && row_rst_n[0] && row_rst_n[1];
+  for (genvar r = 0; r < 2; r++) begin : g_wait
+    always_ff @(posedge clk) begin
+      if (!east_rst_q) begin
+        row_waiting_q[r] <= 1'b1;
+      end else if (!row_rst_n[r]) begin
+        row_waiting_q[r] <= 1'b0;
+      end
+    end
+  end
+
+  assign shared_rst_n = east_rst_q && row_rst_n[0] && row_rst_n[1] && (row_waiting_q == 2'b00);
 
   always_ff @(posedge clk) begin
     if (!shared_rst_n) begin

@@ -18,8 +18,9 @@ module lrj_tile_stream (
   output logic        reset_n
 );
 
-  // own words go out only in a free slot of the jet stream, and not in reset
-  assign word_taken = word_valid & ~jet_in_valid & rst_out_n;
+  // own words go out only in a free slot of the jet stream, and only when both
+  // reset stages are high, so that a queue not yet reset hands on no word
+  assign word_taken = word_valid & ~jet_in_valid & rst_out_n & reset_n;
 
   // reset wave and sector number
   always_ff @(posedge clk) begin
@@ -41,7 +42,7 @@ module lrj_tile_stream (
       jet_out_valid <= 1'b0;
     end else begin
       cons_out_valid <= cons_in_valid;
-      jet_out_valid <= jet_in_valid | word_valid;
+      jet_out_valid <= jet_in_valid | word_taken;
     end
   end
 

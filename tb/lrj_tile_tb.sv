@@ -855,6 +855,36 @@ module lrj_tile_tb;
     finish_events();
   endtask
 
+  task automatic test_short_reset();
+    // owned jets held in their places by upstream traffic, mid-clustering
+    traffic_percent = 100;
+    event_of(20, radius_code(60), 0, {300, 310, 320, 330, 340, 350}, {-480, -300, -120, 60, 240, 420},
+             {0, 10, -10, 20, -20, 30}, {0, 0, 0, 0, 0, 0});
+    play_plan();
+    idle(K + 9 + lrj_pkg::STEP_CYCLES * 4);
+    traffic_percent = 0;
+    reset_tile(1, tile, 1'b1);
+    idle(40);
+    event_of(20, radius_code(60), 120, {300, 310, 320, 330, 340, 350}, {-480, -300, -120, 60, 240, 420},
+             {0, 0, 0, 0, 0, 0}, {0, 1, 0, -1, 0, 0});
+    play_plan();
+    finish_events();
+
+    // band jets and the summary held after the last step
+    traffic_percent = 100;
+    event_of(20, radius_code(60), 240, {300, 310, 320, 330, 340, 350}, {-480, -300, -120, 60, 240, 420},
+             {0, 0, 0, 0, 0, 0}, {0, 1, -2, 1, -2, 2});
+    play_plan();
+    idle(BUSY_CYCLES + 20);
+    traffic_percent = 0;
+    reset_tile(1, tile, 1'b0);
+
+    // events straight after, the first header in the first cycle with the tile's own reset high
+    repeat (3) plan_random(1, 1'b0);
+    play_plan();
+    finish_events();
+  endtask
+
   task automatic test_busy_jets();
     traffic_percent = 60;
     traffic_burst = 40;
@@ -1065,6 +1095,10 @@ module lrj_tile_tb;
       "reset": begin
         cycle_limit = 20000;
         test_reset();
+      end
+      "short_reset": begin
+        cycle_limit = 20000;
+        test_short_reset();
       end
       "busy_jets": begin
         cycle_limit = 30000;

@@ -107,6 +107,10 @@ module lrj_top_tb;
   // event's header, copies and trailer in both rows
   localparam int WORST_CASE_DROPPED = 47;
 
+  // lengths of the short core resets ahead of a trailer. The first is timed on the summaries waiting in the
+  // tiles, the others on a jet reaching the output stage.
+  localparam int SHORT_RESETS[5] = '{1, 1, 2, 3, 4};
+
   // words on each stream that take SLOTS_CLEARED and WORDS_DROPPED past 65535
   localparam int SATURATION_WORDS = 32840;
 
@@ -455,6 +459,22 @@ module lrj_top_tb;
     words = {};
     for (int w = 0; w < slots.size() / 2; w++)
       words.push_back(two(slots[2 * w], slots[2 * w + 1]));
+  endfunction
+
+  // the same count of constituents in every sector, pt 100 to 5000 at random eta and local phi
+  function automatic void scattered_words(input int per_sector, output word_t words0[$], output word_t words1[$]);
+    logic [39:0] slots0[$];
+    logic [39:0] slots1[$];
+    for (int sector = 0; sector < 12; sector++)
+      for (int n = 0; n < per_sector; n++) begin
+        logic [39:0] slot = local_slot(pick(100, 5000), pick(-480, 480), pick(-60, 59), sector);
+        if (sector < 6)
+          slots0.push_back(slot);
+        else
+          slots1.push_back(slot);
+      end
+    pack_words(slots0, words0);
+    pack_words(slots1, words1);
   endfunction
 
   function automatic logic [39:0] filler(input int sector, input int index);
@@ -1108,6 +1128,26 @@ module lrj_top_tb;
     output_free = cycle;
   endfunction
 
+  // edge at which a core reset of the given length must be sampled to end as the middle jet of an event can
+  // leave its row FIFO, so that the output stage holds jets of the cut event when the reset is over
+  function automatic int reset_before_jet(input expected_event entry, input int length);
+    outcome first = entry.options[0];
+    int leaves[$];
+    foreach (first.entries0[i])
+      if (first.entries0[i] % 2 == 0)
+        leaves.push_back(first.entries0[i] / 2);
+    foreach (first.entries1[i])
+      if (first.entries1[i] % 2 == 0)
+        leaves.push_back(first.entries1[i] / 2);
+    leaves.sort();
+    return leaves[leaves.size() / 2] - length - 1;
+  endfunction
+
+  // edge at which a one-cycle core reset reaches the tiles of row 0 while their summaries wait for the jet stream
+  function automatic int reset_at_summaries(input expected_event entry);
+    return entry.arrival[0] + LAST_OFFER - 2;
+  endfunction
+
   // status counted in the core
 
   // each history is held in a class because an unpacked array of queues loses
@@ -1492,6 +1532,43 @@ module lrj_top_tb;
     wait_cycle(40);
   endtask
 
+  // power-up with a one-cycle core reset. An event is sent before any reset, so that every stage holds words
+  // whatever the simulator's initial values, and the reset comes while its jets leave. Outputs are judged from
+  // the edge at which jet_valid must be low.
+  task automatic start_up_short();
+    word_t words0[$];
+    word_t words1[$];
+    int at;
+    int close;
+    rst_n = 1'b1;
+    fork
+      begin
+        repeat (4)
+          @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    join_none
+
+    crowded_words(0, words0);
+    crowded_words(1, words1);
+    close = 100;
+    void'(plan_event(words0, words1, close, 0, 0, NO_CASE));
+    wait_cycle(close + 1);
+    at = reset_before_jet(pending[0], 1);
+    plan_reset(at, 1);
+
+    // first event from the first edge with rst_n high
+    close = plan_part(0, at + 1, words0, 1'b1, 0, NO_CASE);
+    void'(plan_part(1, at + 1, words1, 1'b1, 0, NO_CASE));
+    planned_close = close;
+    wait_cycle(at + RESET_GRACE);
+    core_checks_on = 1'b1;
+    wait_cycle(close + 10);
+    expect_counts(1, 0, 0, 0, 5'b00000);
+    while (pending.size() > 0 && cycle < close + LATENCY_LIMIT)
+      @(cycle_done);
+  endtask
+
   // runs
 
   int series_first = 0;
@@ -1853,6 +1930,68 @@ module lrj_top_tb;
     ahb_check(ADDR_STATUS);
     wait_cycle(close + 10);
     expect_counts(2, 0, 0, 0, 5'b00000);
+  endtask
+
+  task automatic run_short_resets();
+    word_t words0[$];
+    word_t words1[$];
+    int close;
+    int at;
+    idle_garbage = 1'b1;
+    while (pending.size() > 0)
+      @(cycle_done);
+    @(negedge hclk);
+    ahb_write(ADDR_R2, 30);
+    ahb_write(ADDR_THRESHOLD, 0);
+    close = cycle + 200;
+
+    // resets of one to four cycles while jets leave, with no event after
+    for (int length = 1; length <= 4; length++) begin
+      scattered_words(5, words0, words1);
+      void'(plan_event(words0, words1, close, 0, 0, NO_CASE));
+      wait_cycle(close + 1);
+      plan_reset(reset_before_jet(pending[pending.size() - 1], length), length);
+      close += 430;
+    end
+
+    // resets ahead of a trailer, each with the next event from the first edge with rst_n high
+    foreach (SHORT_RESETS[i]) begin
+      int length = SHORT_RESETS[i];
+      scattered_words(4, words0, words1);
+      void'(plan_event(words0, words1, close, 0, 0, NO_CASE));
+      wait_cycle(close + 1);
+      if (i == 0)
+        at = reset_at_summaries(pending[pending.size() - 1]);
+      else
+        at = reset_before_jet(pending[pending.size() - 1], length);
+      plan_reset(at, length);
+      scattered_words(3, words0, words1);
+      close = plan_part(0, at + length, words0, 1'b1, 0, NO_CASE);
+      void'(plan_part(1, at + length, words1, 1'b1, 0, NO_CASE));
+      planned_close = close;
+      wait_cycle(close + 10);
+      expect_counts(1, 0, 0, 0, 5'b00000);
+      close += T_EVENT + 20;
+    end
+
+    // one-cycle reset as the summaries wait, then a quiet spell and full events without a reset
+    // R2 and band are written while the cut event clusters, so only the events after the reset take them.
+    scattered_words(4, words0, words1);
+    void'(plan_event(words0, words1, close, 0, 0, NO_CASE));
+    wait_cycle(close + 1);
+    at = reset_at_summaries(pending[pending.size() - 1]);
+    plan_reset(at, 1);
+    @(negedge hclk);
+    ahb_write(ADDR_R2, 2000);
+    ahb_write(ADDR_BAND, 0);
+    close = at + 20;
+    for (int e = 0; e < 5; e++) begin
+      scattered_words(12, words0, words1);
+      close += e == 0 ? words0.size() : e % 2 == 1 ? T_EVENT : T_EVENT + pick(1, 40);
+      void'(plan_event(words0, words1, close, 0, 0, NO_CASE));
+    end
+    wait_cycle(close + 10);
+    expect_counts(5, 0, 0, 0, 5'b00000);
   endtask
 
   task automatic run_fabric_reset();
@@ -2235,14 +2374,20 @@ module lrj_top_tb;
     if (random_state == 0)
       random_state = 1;
     $display("test %s, seed %0d, K %0d", test, seed, K);
-    start_up();
+    if (test == "core_reset")
+      start_up_short();
+    else
+      start_up();
     case (test)
       "directed": run_directed();
       "random": run_random();
       "radius": run_radius();
       "workload": run_workload();
       "worst_case": run_worst_case();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_short_resets();
+      end
       "fabric_reset": run_fabric_reset();
       "ahb": run_ahb();
       "misaligned": run_misaligned();
