@@ -7,14 +7,15 @@ foreach inst [$db_block getInsts] {
 }
 set core_area [expr {$area_growth * $cell_area / $core_utilization}]
 
-# One free row at the south and north edges keeps the outer rails and their
-# vias inside the die. The die is 4 rows modulo 8 tall and a multiple of
-# 0.432 um wide, so that abutted and mirrored tiles keep their pins on the
-# top's M4 and M5 tracks.
-set height [expr {sqrt($core_area * $aspect_ratio)}]
-set rows [expr {8 * round(($height / $kit_row_height - 2) / 8.0) + 2}]
+# The outline was sized from the first synthesis at K = 12 and is fixed since
+# the RTL freeze, so a later netlist only reports the core area that the rule
+# would give it. One free row at the south and north edges keeps the outer
+# rails and their vias inside the die. The die is 4 rows modulo 8 tall and a
+# multiple of 0.432 um wide, so that abutted and mirrored tiles keep their
+# pins on the top's M4 and M5 tracks.
+set rows $outline_rows
 set height [expr {($rows + 2) * $kit_row_height}]
-set width [expr {0.432 * round($core_area / ($rows * $kit_row_height) / 0.432)}]
+set width $outline_width
 initialize_floorplan -site $kit_site -die_area [list 0 0 $width $height] \
   -core_area [list 0 $kit_row_height $width [expr {$height - $kit_row_height}]]
 source $kit_dir/openRoad/make_tracks.tcl

@@ -14,6 +14,8 @@ set scan_column_width 2.0
 set core_utilization 0.52
 set area_growth 1.15
 set aspect_ratio [expr {1.0 / 1.8}]
+set outline_width 163.728
+set outline_rows 330
 set pin_layer_side M4
 set pin_layer_north M5
 set band_register_width 12.0
