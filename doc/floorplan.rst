@@ -44,7 +44,8 @@ Utilization target                 52%              52%
 Expected routed utilization        49 to 56%        49 to 56%
 =================================  ===============  ===================
 
-The first synthesis at K = 12 fixed the outline. The tile is 330 rows high
+The first synthesis at K = 12 fixed the outline, and later netlists keep it
+(``outline_width`` and ``outline_rows`` in the tile's setup). The tile is 330 rows high
 plus one empty row at the south and north edges, which keeps the outer power
 rails inside the die. Its height is 4 rows modulo 8 and its width a multiple
 of 0.432 um, so that the pins of abutted and mirrored tiles stay on the top's
