@@ -179,11 +179,16 @@ First review
        words, and misframes every later event.
      - minor
      - Each row's side of the output stage is reset by that row's last
-       ``rst_out_n``.
-     - Top bench case with a short core reset in mid-traffic followed by
-       clean events.
-     - covered by top bench ``core_reset`` in run 31 (Sign-off from a clean
-       checkout)
+       ``rst_out_n``, and the merge and output register stay in reset until
+       both rows' sides have been reset. A tile sends its own words only
+       once its units are out of reset, so a reset of one cycle leaves no
+       word of the cut event in a jet queue.
+     - Top bench cases with core resets of 1 to 4 cycles while jets leave
+       and ahead of a trailer, with the next event at the first edge with
+       ``rst_n`` high, and a power-up with a one-cycle reset. Tile bench
+       case with a one-cycle reset while the jet queue holds words.
+     - covered by tile bench ``short_reset`` in run 36 and top bench
+       ``core_reset`` in the bench runs of record Short core resets
    * - DR-12
      - Two constituents of pT 65535 at eta 300 merge. The saturated sum halves
        the reciprocal, and eta becomes 600, which wraps to -424.
