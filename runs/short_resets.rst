@@ -63,7 +63,9 @@ K + 14 cycles after a trailer, so this was left as it is. The fabric side was
 checked by reasoning alone.
 
 The tests were then run by ``signoff run --only design,bench`` at both
-levels: 16 of 16 bench items passed at the top and 14 of 14 at the tile. CI
+levels: 16 of 16 bench items passed at the top and 14 of 14 at the tile.
+The top bench's latency from the last constituent in to the last jet out
+was 237 to 289 cycles (``bench_max_latency_cycles`` 289). CI
 (``.ci/run`` in a new clone of commit 587dba9) passed in 1,099 s.
 
 Tile layout

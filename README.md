@@ -16,60 +16,36 @@ the twelve tiles in two rows of six, and the east column on the right. M7
 
 ## Status
 
-Release 1.0 is not yet stated. Its sign-off run is `make signoff` from an
-empty build folder in a new checkout of commit 0016d5c (record Sign-off run
-of release 1.0). It has rebuilt the tile and signed it off: SIGNOFF PASS
-with the lock judged (run 33), and the tile's release bars
-(`signoff run --release`) pass as well. The top of the same run (run 34)
-was still being built when this README was last changed, so the rows of the
-top below come from the last whole run that ended, from commit 9a804d1
-(runs 30 and 31, record Sign-off from a clean checkout). There both levels
-gave SIGNOFF PASS, and every own check passed but the Liberty check, which
-missed one figure by 0.08 ps. These changes have come since runs 30 and 31.
-
-- The clock budget at the tile pins is restated from the measured figures.
-  The tile's hop constraints take the twelve tile clock pins as matched to
-  30 ps, not 15 ps. Of the 595 ps of insertion, the tile gets 275 ps and
-  the top 320 ps, and the clocks check bounds all three figures (record
-  Clock at the tile pins and hold at the top, section Restated budget).
-  Run 33 closed the tile on these constraints. Two trunks meant to match
-  the pins to 15 ps failed (runs 31 and 32).
-- The tile's Liberty views keep the late clock-to-output delay, the top's
-  constraints give the tile instances an early derate of 0.91, and the
-  Liberty check reads both sessions at the same points (record Liberty views
-  against flat timing). On run 32, a top built on these views, every figure
-  lay within 8.25 ps at SS, TT and FF.
-- The floorplans add fence members by name, which makes the tile's build
-  repeat stage for stage (record Repeatability of the tile's build). Run
-  33's stage hashes equal that record's through placement, on another
-  machine, and it gave the same sign-off figures as an earlier run of
-  commit 5008ab4 that was lost with its machine.
-- The top bench checks each event's trailer cycle against the model, which
-  catches top mutant 91, and the four-state reset runs drive every scan
-  input unknown (records Output timing and concurrent cases, Unknown scan
-  inputs in functional mode).
-- `make handoff` builds the hand-off folder (record Hand-off folder).
+The design is not signed off as a whole. The RTL was mended so that a core
+reset of any length, one cycle included, has the full effect (record Short
+core resets). The tile was then laid out again from an empty build folder
+and gave SIGNOFF PASS with the lock judged (run 36). The top has not yet been
+laid out and signed off on that tile, so its rows below come from run 34,
+built on the RTL before the mend (record Sign-off run of release 1.0). Its
+sign-off run there failed the record check alone, because setup slack had
+moved from +32.1 ps to +5.0 ps, and run 34's figures are now the record.
+Release 1.0 is not stated, and `signoff/pending` is empty.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock frequency, tile | 900 MHz at SS with 5% OCV | setup +4.7 ps at SS, hold +9.1 ps at FF, both modes | run 33, tile sign-off | met |
-| Clock frequency, top | 900 MHz at SS with 5% OCV | setup +30.7 ps at SS, hold +0.9 ps at FF by the sign-off command (tiles by their Liberty); flat, setup +20.1 ps at SS and hold +0.9 ps at FF | run 31, top sign-off; own check (`flat_timing`) | met |
-| Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 33 | met |
+| Clock frequency, tile | 900 MHz at SS with 5% OCV | setup +13.1 ps at SS, hold +13.4 ps at FF, both modes | run 36, tile sign-off | met |
+| Clock frequency, top | 900 MHz at SS with 5% OCV | setup +5.0 ps at SS, hold +1.5 ps at FF by the sign-off command (tiles by their Liberty), on the RTL before the short-reset mend; flat in run 31, setup +20.1 ps at SS and hold +0.9 ps at FF | run 34, top sign-off; run 31, own check (`flat_timing`) | met on run 34; the mended top is not yet laid out |
+| Clustering step | at most 22 cycles | 16 cycles (`bench_max_step_cycles`) | tile bench in run 36 | met |
 | Event period | 405 cycles | 405.00 (tile), 405 (top) | tile and top workload runs | met |
-| Last constituent in to last jet out | at most 450 cycles | 289, the largest in run 31's top bench (`bench_max_latency_cycles`) | top bench in run 31 | met |
-| Cells per tile | about 26,000 (estimate); planned 55,338 placed within 2% | 47,264 synthesized, 55,389 placed at K = 12 (+0.09% from the plan), 2.13 times the estimate | run 33, tile sign-off | within the plan; K = 12 is the lowest allowed |
-| Top's own cells | about 14,000 (estimate); planned 38,873 placed within 2% | 29,359 synthesized, 38,873 placed, 2.78 times the estimate | run 31, top sign-off; own check (`cells`) | within the plan; FIFOs sized for the worst-case event |
-| Cells placed in all | about 326,000 (estimate); planned 702,929 within 2% | 702,929 (12 x 55,338 + 38,873), 2.156 times the estimate | runs 30 and 31, own check (`cells`) | within the plan, above the estimate (specification, section Planned size) |
-| Tile utilization | 52% | 52.23% | run 33, tile sign-off (`utilisation_pct`) | met |
-| SLVT share | at most 35% | 4.42% of the tile's cells, 8.40% of the top's own, 4.64% at all levels | runs 30 and 31, own check (`slvt`) | met |
-| Tile clock insertion and skew | 350 ps, 80 ps; the tile's share of the 595 ps is 275 ps | 220.8 ps, 59.7 ps at SS by the sign-off command; 240.6 ps and 47.9 ps at SS with each arrival midway between early and late | run 33, tile sign-off (`clock_latency_ns`, `clock_skew_ns`); the clocks check's timing sessions | met |
+| Last constituent in to last jet out | at most 450 cycles | 289, the largest of the top bench at commit 587dba9 (`bench_max_latency_cycles`) | top bench, record Short core resets | met |
+| Cells per tile | about 26,000 (estimate); planned 55,338 placed within 2% | 47,356 synthesized, 55,349 placed at K = 12 (+0.02% from the plan), 2.13 times the estimate | run 36, tile sign-off | within the plan; K = 12 is the lowest allowed |
+| Top's own cells | about 14,000 (estimate); planned 38,873 placed within 2% | 29,359 synthesized, 38,913 placed (+0.10%), 2.78 times the estimate | run 34, top sign-off; own check (`cells`) | within the plan; FIFOs sized for the worst-case event |
+| Cells placed in all | about 326,000 (estimate); planned 702,929 within 2% | 703,581 (12 x 55,389 + 38,913, runs 33 and 34), 2.158 times the estimate | runs 33 and 34, own check (`cells`) | within the plan, above the estimate (specification, section Planned size) |
+| Tile utilization | 52% | 52.29% | run 36, tile sign-off (`utilisation_pct`) | met |
+| SLVT share | at most 35% | 4.45% of the tile's cells, 8.39% of the top's own, 4.66% at all levels | runs 33 and 34, own check (`slvt`) | met |
+| Tile clock insertion and skew | 350 ps, 80 ps; the tile's share of the 595 ps is 275 ps | 209.3 ps, 39.0 ps at SS by the sign-off command | run 36, tile sign-off (`clock_latency_ns`, `clock_skew_ns`) | met |
 | Clock insertion and skew through the top | 595 ps, 100 ps | flat over all 85,551 clk registers: 520.0 ps and 82.3 ps at SS, 354.1 ps and 55.3 ps at FF | run 31, own check (`clocks`) | met |
-| Clock at the tile pins (clock budget) | top's share 320 ps, spread 30 ps (restated from 245 ps and 15 ps) | 298.9 ps and 24.7 ps at SS, spread 19.5 ps at FF | run 31, own check (`clocks`) | within the restated budget on run 31; open (`signoff/pending`) until run 34 is judged |
-| Static IR drop | 1% tile, 2% top | 0.28% at the tile (run 33); 1.52% at the top (VDD), 1.77% in all (runs 30 and 31) | sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
+| Clock at the tile pins (clock budget) | top's share 320 ps, spread 30 ps (restated from 245 ps and 15 ps) | 274.3 to 299.0 ps and 24.7 ps at SS, spread 19.5 ps at FF | run 34, `make clock-report`; own check (`clocks`) passed | met on run 34 |
+| Static IR drop | 1% tile, 2% top | 0.23% at the tile (run 36); 1.52% at the top (VDD), 1.77% in all (runs 30 and 31) | sign-off (`ir_drop_pct`); own check (`ir_split`) | met |
 | One cycle per tile on each pass-through stream | exactly one | checked every cycle by the tile bench, and structurally on the routed tile's netlist (151 outputs, no miss) | run 30, pass-through check | met at the tile |
-| Tile Liberty against flat timing | within 10 ps | 3,812 figures at each corner, largest error 8.25 ps at SS, 6.45 ps at TT, 4.91 ps at FF, pessimistic for hold but for at most 2.1 ps | run 32 (top on the present views), own check (`liberty_match`) | met on run 32; the committed top is run 31's trunk |
+| Tile Liberty against flat timing | within 10 ps | 3,812 figures at each corner, largest error 8.25 ps at SS, 6.45 ps at TT, 4.91 ps at FF, pessimistic for hold but for at most 2.1 ps | run 32, own check (`liberty_match`) | met on run 32; the check passed again on runs 33 and 34, whose figures were not kept |
 
 Open items of the sign-off command, and the misses of the project's own
 checks, stand in `signoff/pending`.
@@ -87,7 +63,7 @@ Known weaknesses:
   Tile bench findings on the first RTL). The sign-off command's own draw
   leaves one of them, control survivor 90, the fill counter's bit 4 stuck
   at 1, which counts 0, 17, ..., 31, 16 and so ends after the same 17
-  cycles (run 33 and CI at commit 0016d5c).
+  cycles (runs 33 and 36, and CI at commit 0016d5c).
 - With the scan netlist as the synthesized netlist, the sign-off command's
   equivalence check reported 5,488 of the tile's 5,881 registers differing
   from the routed netlist, without a counterexample, while the same routed
@@ -130,6 +106,17 @@ Known weaknesses:
   26, above the 1 um that the kit's deck asks next to a long edge (M8.S.8,
   M9.S.8). The sign-off command counts those rules among the stock ones and
   does not judge them.
+- The output stage's shared part waits after a core reset until both rows'
+  sides have been reset, with one flag a row that does not count reset
+  pulses. When a second reset starts within four cycles of the first, the
+  first reset wave clears the flag and the merge leaves reset before the
+  second wave reaches the rows. No word can reach the merge in that window,
+  because a tile sends its first jet at least K + 14 cycles after a trailer,
+  so it was left as it is (record Short core resets).
+- The tile's ECO route can stop on a pin without access point (DRT-1231) on
+  a net that it did not touch. The stage then adds that net to the ones it
+  routes again and starts afresh, up to four times. In run 36 three sessions
+  stopped that way and the stage took 80 minutes.
 - The hand-off's SDC files need the sign-off command's helper
   (`/opt/signoff/sdc.tcl`); the hand-off also carries a resolved SDC of
   each mode and corner that stands alone.
@@ -167,7 +154,8 @@ reset runs and the scan shift through every chain), and writes one verdict a
 line to `build/signoff/summary.txt`. It runs outside CI. It took 5 hours
 on the machine of runs 30 and 31; on the slower machine of runs 33 and 34
 the tile alone took 2.5 hours to the end of its sign-off (record Sign-off
-run of release 1.0). `make handoff`, after it, copies the signed-off views
+run of release 1.0), and on the machine of run 36 the tile took 2 hours to
+its views, 80 minutes of them in the ECO stage (record Short core resets). `make handoff`, after it, copies the signed-off views
 of both levels into `build/handoff/` with a manifest, and stops unless each
 file is the one that sign-off judged.
 The detailed routes of the top (`TOP_ROUTE_THREADS`) and of the tile's route
