@@ -118,3 +118,19 @@ Verdict                                PASS            FAIL (goals)    PASS
 The control survivor is again the fill counter's bit 4 stuck at 1, which
 changes no output. The layout picture ``runs/lrj_tile_routed.png`` is drawn
 by ``flow/picture.py`` from run 36's GDS.
+
+Top layout
+----------
+
+Run 37 is the top on run 36's tile and views, begun at 01:37 UTC as soon as
+the views were written. Stage times, from the stage databases' times::
+
+    synthesis to place    4 minutes   setup +3.6 ps at SS
+    clock tree            12 minutes  354 hold buffers; setup +8.4 ps at SS
+    global route          11 minutes  271 hold buffers; setup +24.7 ps at SS
+    detailed route        from 02:04  14 threads; 23,538 markers after the first pass (run 34: 22,914),
+                                      3,160 after the second
+
+The top's detailed route, its ECO stage, its sign-off run and the project's
+own checks on runs 36 and 37 had not ended when this record was written, so
+the mended top is not yet signed off.
