@@ -128,9 +128,11 @@ the views were written. Stage times, from the stage databases' times::
     synthesis to place    4 minutes   setup +3.6 ps at SS
     clock tree            12 minutes  354 hold buffers; setup +8.4 ps at SS
     global route          11 minutes  271 hold buffers; setup +24.7 ps at SS
-    detailed route        from 02:04  14 threads; 23,538 markers after the first pass (run 34: 22,914),
-                                      3,160 after the second
+    detailed route        2 h 33 min  14 threads, 19 h 33 min of processor time, peak 30.5 GB;
+                                      23,538 markers after the first pass (run 34: 22,914), then 3,160,
+                                      1,841, 215, 97, 38 and 0 after the seventh
 
-The top's detailed route, its ECO stage, its sign-off run and the project's
+The top's ECO stage began at 04:37 UTC. Its sign-off run and the project's
 own checks on runs 36 and 37 had not ended when this record was written, so
-the mended top is not yet signed off.
+the mended top is not yet signed off, and the top's rows of the README still
+come from run 34.
