@@ -132,7 +132,12 @@ the views were written. Stage times, from the stage databases' times::
                                       23,538 markers after the first pass (run 34: 22,914), then 3,160,
                                       1,841, 215, 97, 38 and 0 after the seventh
 
-The top's ECO stage began at 04:37 UTC. Its sign-off run and the project's
-own checks on runs 36 and 37 had not ended when this record was written, so
-the mended top is not yet signed off, and the top's rows of the README still
-come from run 34.
+    ECO, final and GDS    7 minutes   1,590 abutment wires; setup +10.2 ps at SS and hold +6.3 ps at FF
+                                      by the flow's extraction (run 34: +5.0 ps and +1.5 ps)
+
+The top's whole sign-off run (``signoff run signoff/lrj_top.toml -j 14
+--out build/signoff/lrj_top.run37``) began at 04:46 UTC. It and the
+project's own checks on runs 36 and 37 had not ended when this record was
+written, so the mended top is not yet signed off, and the top's rows of the
+README still come from run 34. The picture ``runs/lrj_top_routed.png`` is
+drawn by ``flow/picture.py`` from run 37's GDS.

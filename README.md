@@ -9,7 +9,7 @@ the jets into one output stream.
 
 ![The routed top](runs/lrj_top_routed.png)
 
-The routed top drawn from its GDS by `flow/picture.py` (run 29): the west
+The routed top drawn from its GDS by `flow/picture.py` (run 37): the west
 column with the framer, the sequencer and the register block on the left,
 the twelve tiles in two rows of six, and the east column on the right. M7
 (violet) runs north and south over everything, and M6 (red) covers the tiles.
