@@ -24,7 +24,10 @@ laid out and signed off on that tile, so its rows below come from run 34,
 built on the RTL before the mend (record Sign-off run of release 1.0). Its
 sign-off run there failed the record check alone, because setup slack had
 moved from +32.1 ps to +5.0 ps, and run 34's figures are now the record.
-Release 1.0 is not stated, and `signoff/pending` is empty.
+Run 37, the top on the mended RTL and run 36's tile, has
+been built to its GDS (setup +10.2 ps at SS and hold +6.3 ps at FF by the
+flow's extraction), but its sign-off run has not ended. Release 1.0 is not
+stated, and `signoff/pending` is empty.
 
 ## Targets and results
 
