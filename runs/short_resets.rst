@@ -136,8 +136,10 @@ the views were written. Stage times, from the stage databases' times::
                                       by the flow's extraction (run 34: +5.0 ps and +1.5 ps)
 
 The top's whole sign-off run (``signoff run signoff/lrj_top.toml -j 14
---out build/signoff/lrj_top.run37``) began at 04:46 UTC. It and the
-project's own checks on runs 36 and 37 had not ended when this record was
-written, so the mended top is not yet signed off, and the top's rows of the
+--out build/signoff/lrj_top.run37``) began at 04:46 UTC. By 05:03 it had passed lock, size, design,
+structure, equiv, crossings, bench (16 of 16), coverage, gatesim and grid,
+while timing, the layout checks, DRC, mutants and the record check had not
+reported. That run and the project's own checks on runs 36 and 37 had not
+ended when this record was written, so the mended top is not yet signed off, and the top's rows of the
 README still come from run 34. The picture ``runs/lrj_top_routed.png`` is
 drawn by ``flow/picture.py`` from run 37's GDS.
