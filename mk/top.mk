@@ -32,7 +32,7 @@ build/lrj_top/route.odb build/lrj_top/route.spef &: build/lrj_top/stamps/route
 
 # last fixes on the routed database; a session that stops on a pin without
 # access point (status 3) is run again fresh, at most four times
-build/lrj_top/stamps/eco: build/lrj_top/route.odb build/lrj_top/route.spef flow/lrj_top/eco.tcl flow/lrj_top/abutment.tcl flow/common/eco.tcl flow/lrj_top/clock.tcl flow/lrj_top/setup.tcl constraints/lrj_top.func.sdc $(block_views_lrj_top) $(backend_session) FORCE
+build/lrj_top/stamps/eco: build/lrj_top/route.odb build/lrj_top/route.spef flow/lrj_top/eco.tcl flow/lrj_top/eco_clock.tcl flow/lrj_top/abutment.tcl flow/common/eco.tcl flow/lrj_top/clock.tcl flow/lrj_top/setup.tcl constraints/lrj_top.func.sdc $(block_views_lrj_top) $(backend_session) FORCE
 	$(stamp)
 
 build/lrj_top/eco.odb: build/lrj_top/stamps/eco

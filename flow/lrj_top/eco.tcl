@@ -3,6 +3,7 @@ source $flow_dir/common/reports.tcl
 source $flow_dir/common/backend.tcl
 source $flow_dir/common/eco.tcl
 source $flow_dir/$block/clock.tcl
+source $flow_dir/$block/eco_clock.tcl
 source $flow_dir/$block/abutment.tcl
 
 set ::clock_tree_built 1
@@ -15,6 +16,7 @@ foreach corner $corners {
 }
 report_stage eco_before
 
+swap_clock_cells $eco_clock_cells
 if {[slack_misses]} {
   repair_routed
 }
