@@ -15,16 +15,16 @@ lrj_tile,timed_endpoints,24022
 lrj_tile,wire_length_um,286947
 lrj_top,bench_event_period_cycles,405
 lrj_top,bench_latency_cycles,258
-lrj_top,cell_area_um2,8896.54
+lrj_top,cell_area_um2,8897.12
 lrj_top,core_area_um2,213840
 lrj_top,die_area_um2,214459
 lrj_top,excepted_endpoints,456
 lrj_top,exceptions,11
-lrj_top,hold_slack_ns,0.001455
+lrj_top,hold_slack_ns,0.008143
 lrj_top,max_delays_ns,1.111
 lrj_top,period_ns,1.111
-lrj_top,power_mw,110.651
-lrj_top,setup_slack_ns,0.004956
-lrj_top,synth_cells,29359
-lrj_top,timed_endpoints,64751
-lrj_top,wire_length_um,661023
+lrj_top,power_mw,110.93
+lrj_top,setup_slack_ns,0.010242
+lrj_top,synth_cells,29331
+lrj_top,timed_endpoints,64759
+lrj_top,wire_length_um,661522
