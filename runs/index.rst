@@ -46,7 +46,8 @@ Run    Level     Stage reached     WNS (ps)    TNS (ps)     Hold   Overflow  DRC
 34     lrj_top   ECO, sign-off     +5.0        0            +1.5   --        0       8,899       Sign-off run of release 1.0
 35     lrj_tile  ECO, sign-off     +5.0        0            +8.6   --        0       7,590       Short core resets
 36     lrj_tile  ECO, sign-off     +13.1       0            +13.4  --        0       7,579       Short core resets
-37     lrj_top   final             +10.2       0            +6.3   --        0       not kept    Short core resets
+37     lrj_top   ECO, sign-off     +10.2       0            +8.1   --        0       8,897       Short core resets
+38     lrj_top   ECO, sign-off     +10.2       0            +8.1   --        0       8,897       Short core resets
 =====  ========  ================  ==========  ===========  =====  ========  ======  ==========  ======================================
 
 Runs 1 to 4 used the RTL of commits 0c496d4 to ddbe682 (K = 12), and runs 5
@@ -69,7 +70,7 @@ the routed database at the start of its ECO stage, whose hold misses that
 stage repairs. Runs 17 and 18 were timed with provisional tile views written
 from run 16's clock-tree database, and their overflow is again that of the
 clock's climb alone. Run 19 is the rebuilt tile's final database after its
-ECO stage, judged by the sign-off command. Run 28 is the top rebuilt on run 27's tile and views, timed by the sign-off command; its area is that of the top's own cells. Run 29 is the top rebuilt from its scan stage on new views of run 27's tile, whose setup and hold figures carry the derates, timed by the sign-off command. Run 30 is the tile rebuilt by ``make signoff`` in a new checkout on a new machine, with an empty build folder, judged by the sign-off command. Run 31 is the top built after it in the same run, on its views, timed by the sign-off command; its area is that of the top's own cells. Run 32 is the top rebuilt from its floorplan on run 30's tile, with the late-delay views, the model's early derate and a trunk balanced by construction, judged by the sign-off command on its database before the ECO stage; the trunk was not kept. Run 33 is the tile rebuilt by ``make signoff`` in a new checkout on a new machine, with an empty build folder and the tile's constraints on the restated clock budget, judged by the sign-off command. Run 34 is the top built after it in the same run, on its views, timed by the sign-off command; its area is that of the top's own cells. Runs 35 and 36 are the tile rebuilt from an empty build folder with the RTL mended for short core resets, judged by the sign-off command; run 35's outline was sized from its netlist and missed the die-area goal, and run 36 has the outline fixed at the RTL freeze. Run 37 is the top built on run 36's tile and views; its figures are the flow's final report, with the router's extraction, as its sign-off run had not ended when the table was last changed.
+ECO stage, judged by the sign-off command. Run 28 is the top rebuilt on run 27's tile and views, timed by the sign-off command; its area is that of the top's own cells. Run 29 is the top rebuilt from its scan stage on new views of run 27's tile, whose setup and hold figures carry the derates, timed by the sign-off command. Run 30 is the tile rebuilt by ``make signoff`` in a new checkout on a new machine, with an empty build folder, judged by the sign-off command. Run 31 is the top built after it in the same run, on its views, timed by the sign-off command; its area is that of the top's own cells. Run 32 is the top rebuilt from its floorplan on run 30's tile, with the late-delay views, the model's early derate and a trunk balanced by construction, judged by the sign-off command on its database before the ECO stage; the trunk was not kept. Run 33 is the tile rebuilt by ``make signoff`` in a new checkout on a new machine, with an empty build folder and the tile's constraints on the restated clock budget, judged by the sign-off command. Run 34 is the top built after it in the same run, on its views, timed by the sign-off command; its area is that of the top's own cells. Runs 35 and 36 are the tile rebuilt from an empty build folder with the RTL mended for short core resets, judged by the sign-off command; run 35's outline was sized from its netlist and missed the die-area goal, and run 36 has the outline fixed at the RTL freeze. Run 37 is the top built on run 36's tile and views, judged by the sign-off command; its area is that of the top's own cells, and the project's clock check failed on it. Run 38 is run 37's routed database through the ECO stage with one branch clock buffer swapped for its RVT twin, judged by the sign-off command.
 
 ``runs/signoff.csv`` holds the figures of each level's last whole sign-off
 run. It is written by the sign-off command (``signoff run

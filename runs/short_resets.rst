@@ -135,11 +135,113 @@ the views were written. Stage times, from the stage databases' times::
     ECO, final and GDS    7 minutes   1,590 abutment wires; setup +10.2 ps at SS and hold +6.3 ps at FF
                                       by the flow's extraction (run 34: +5.0 ps and +1.5 ps)
 
-The top's whole sign-off run (``signoff run signoff/lrj_top.toml -j 14
---out build/signoff/lrj_top.run37``) began at 04:46 UTC. By 05:03 it had passed lock, size, design,
-structure, equiv, crossings, bench (16 of 16), coverage, gatesim and grid,
-while timing, the layout checks, DRC, mutants and the record check had not
-reported. That run and the project's own checks on runs 36 and 37 had not
-ended when this record was written, so the mended top is not yet signed off, and the top's rows of the
-README still come from run 34. The picture ``runs/lrj_top_routed.png`` is
-drawn by ``flow/picture.py`` from run 37's GDS.
+Its whole sign-off run (``signoff run signoff/lrj_top.toml -j 14``, begun
+at 04:46 UTC) was stopped with the machine before it ended. In a new session
+``make signoff THREADS=8 SIGNOFF_THREADS=14`` found every stage of both
+levels up to date (each stage's input hashes matched its stamp), judged run
+36's tile again (SIGNOFF PASS, 28 checks) and gave run 37 SIGNOFF PASS with
+30 checks passed, the lock, goals and record among them, in 44 minutes.
+
+The project's own checks then failed on the clock check alone: the skew over
+every ``clk`` register, tiles included, was 109.7 ps at SS against the limit
+of 100 ps. The cells, utilization, SLVT, pass-through, flat timing, Liberty
+match, IR split and the tile's four-state reset checks had passed; the rest
+were stopped when the cause was found. The earliest register,
+``cons_data_chain[1118]``, arrived at 401.7 ps, 32 ps before any other, while
+the latest, in ``u_tile_r1_c4``, arrived at 511.4 ps. The tree builder had
+hung that one flop directly on the branch buffer
+``clkbuf_2_1__f_clock_column_west_out_regs``, which also drives nine leaf
+buffers, so it skipped the leaf level of its neighbours. Without it the skew
+would have been 77.6 ps. On run 34, on the RTL before the mend, the clock
+check had passed.
+
+Clock ECO (run 38)
+------------------
+
+The ECO stage now swaps that branch buffer for ``BUFx12_ASAP7_75t_R``
+(``flow/lrj_top/eco_clock.tcl``). The RVT cell has the SLVT cell's footprint
+and pins, so no wire changes and the routed database stays as it is. In
+static timing of run 37's database, with the tiles by their views, the swap
+was tried at LVT and RVT before it was made:
+
+=====================  ==========================  =========================  ========================
+Branch buffer          Its 174 registers, SS       Their worst setup, SS      Their worst hold, FF
+=====================  ==========================  =========================  ========================
+SLVT (run 37)          401.7 to 455.0 ps           +186.8 ps                  +10.47 ps
+LVT                    408.8 to 463.1 ps           +177.7 ps                  +10.47 ps
+RVT (run 38)           420.8 to 476.6 ps           +161.5 ps                  +10.43 ps
+=====================  ==========================  =========================  ========================
+
+LVT leaves the earliest register at 408.8 ps, 102.6 ps before the latest, so
+RVT was taken. The fix sits in a file that only the ECO stage reads. A first
+attempt put it in ``flow/lrj_top/clock.tcl``, which the clock tree stage
+reads too; make began the clock tree again, and it was stopped within a
+minute, before it wrote a database, and the clock tree's stamp was written
+back to the hash of its unchanged inputs.
+
+Run 38 is run 37's routed database through the ECO stage with that swap. The
+stage needed no other repair (no slack or slew miss), drew the 1,590
+abutment wires again and took about 6 minutes to the GDS and picture. The
+flow's final report gives setup +10.2 ps at SS and hold +8.1 ps at FF.
+
+Sign-off of runs 36 and 38
+--------------------------
+
+``make signoff THREADS=8 SIGNOFF_THREADS=12`` was then run on runs 36 and
+38. It rebuilt nothing, gave SIGNOFF PASS at the tile (28 checks) and at the
+top (30 checks, the lock, goals and record among them), and ran every own
+check. The tile's sign-off took 12 minutes and the top's 44 minutes; the own
+checks took 88 minutes beside a ``--record`` run of the top.
+
+=====================================  ==============  ==============
+Figure (sign-off command)              Run 37          Run 38
+=====================================  ==============  ==============
+Setup WNS, SS                          +10.2 ps        +10.2 ps
+Hold WNS, FF                           +8.1 ps         +8.1 ps
+Top's own placed cells                 38,990          38,990
+Top's own cell area                    8,897.1 um2     8,897.1 um2
+Utilization (tiles counted)            86.59%          86.59%
+Wire                                   661,522 um      661,522 um
+Power (tiles at their own run's)       110.93 mW       110.93 mW
+Static IR drop                         1.53%           1.53%
+Clock insertion, skew (SS)             459.7, 104.2    460.0, 91.8
+Mutants caught (control)               96.7% (100%)    96.7% (100%)
+Verdict                                PASS            PASS
+=====================================  ==============  ==============
+
+On the RTL before the mend, run 34 had +5.0 ps of setup at SS and +1.5 ps of
+hold at FF (record Sign-off run of release 1.0). The worst setup path of
+runs 37 and 38 is again a scan hop between tiles, from
+``u_tile_r1_c4/scan_out[2]`` into ``u_tile_r1_c5/scan_in[2]``, timed through
+the views in functional mode, and the worst hold path at FF ends at the SI
+pin of a framer flop (``entry_q[68]`` of row 0, bank 2, entry 10).
+
+The sign-off command's clock figures count the top's registers and the
+tiles' clock pins with their views, and its limits give the top no skew
+bar; the project's clock check, which counts every register flat, is the
+check of the specification's 100 ps. The top's mutant survivor is again 22,
+a phi bit of a band jet that the output stage always drops.
+
+The project's own checks on runs 36 and 38:
+
+=========================  ======  ================================================================
+Check                      State   Figures
+=========================  ======  ================================================================
+cells                      PASS    tile 55,349 (+0.02%), top's own 38,990 (+0.30%), all 703,178 (+0.04%)
+utilization                PASS    52.29%
+slvt                       PASS    tile 4.75%, top's own 8.16%, all 4.94%
+clocks                     PASS    tile 229.9 / 39.0 ps at SS; through the top 511.4 / 90.6 ps at SS,
+                                   343.6 / 59.6 ps at FF; pins 298.8 ps, spread 24.7 ps at SS
+passthrough                PASS    151 outputs, no miss
+flat-timing                PASS    setup +10.3 ps at SS, hold +8.1 ps at FF
+liberty-match              PASS    largest error 7.93 ps at SS, 5.43 ps at TT, 4.44 ps at FF
+ir-split                   PASS    top 1.53% VDD, 1.28% VSS; with the tile 1.76% VDD, 1.51% VSS
+reset-tile, reset-top      PASS    no output left unknown
+scan-shift-tile            PASS    8 chains, 5,873 flops
+scan-shift-top             PASS    17 chains, 85,628 flops
+=========================  ======  ================================================================
+
+``runs/signoff.csv`` was then renewed from runs 36 and 38 (``signoff run
+--record``), ``make handoff`` wrote the hand-off folder (33 files) from the
+judged files, and the picture ``runs/lrj_top_routed.png`` is drawn by
+``flow/picture.py`` from run 38's GDS.
