@@ -15,8 +15,9 @@ test compares the two results.
 
 A status names the run that last ran the test, by its number in the table of
 runs and the title of its record. The benches and the gate-level runs of the
-sign-off command ran in the whole sign-off runs of the tile (run 30) and the
-top (run 31), on the RTL and on the synthesized and final netlists. The model
+sign-off command ran in the whole sign-off runs of the tile (runs 30 and 36)
+and the top (runs 31 and 38), on the RTL and on the synthesized and final
+netlists. The model
 test runs in CI. The bench runs are named by their ``+test`` argument.
 
 First review
@@ -226,11 +227,14 @@ First review
      - Tile skew at most 70 ps, tile clock pins matched to 15 ps, and 15 ps
        left for the top's own registers.
      - Clock insertion and skew scripts at the tile and through the top.
-     - covered, with the pin matching restated. The tile has 220.8 ps and
-       59.7 ps at SS (run 33, Sign-off run of release 1.0), and through the
-       top the clock check gives 520.0 ps and 82.3 ps at SS over all 85,551
-       registers (run 31, Sign-off from a clean checkout). The tile clock pins
-       are matched to 24.7 ps at SS on run 31, not to the plan's 15 ps. A
+     - covered, with the pin matching restated. The tile has 209.3 ps and
+       39.0 ps at SS by the sign-off command (run 36, Short core resets), and
+       through the top the clock check gives 511.4 ps and 90.6 ps at SS over
+       all 85,553 registers (run 38, Short core resets). On run 37, before
+       the ECO stage swapped one branch clock buffer, a flop hung on that
+       branch buffer took the skew to 109.7 ps at SS and the check failed.
+       The tile clock pins are matched to 24.7 ps at SS on runs 31 and 38,
+       not to the plan's 15 ps. A
        trunk balanced by construction (run 32) routed its two halves 30 ps
        apart and broke the 100 ps skew limit, so run 31's trunk stays, the
        tile's hop constraints take the pins as matched to 30 ps, the tile was

@@ -10,10 +10,11 @@ block runs on the core clock ``clk`` (900 MHz) and the fabric clock ``hclk``
 (200 MHz, asynchronous) in ASAP7. Its outline is 1,147.824 x 186.84 um and
 the tile's 163.728 x 89.640 um.
 
-Each figure below names its run. The tile's come from run 33 (record
-Sign-off run of release 1.0), the tile that is handed off; the top's from
-run 31 (record Sign-off from a clean checkout), the last top whose sign-off
-has ended, which was built on run 30's tile, unless another run is named.
+Each figure below names its run. The tile handed off is run 36 and the top
+handed off is run 38, built on it (record Short core resets). Figures of
+earlier runs are named where they stand and were not measured again on runs
+36 and 38: runs 30 and 33 are earlier tiles, and runs 31, 32 and 34 earlier
+tops on the same floorplan and clock trunk.
 The ports, the registers and what each reset does are specified in
 Imbabura-LRJ interface and are not repeated here.
 
@@ -96,7 +97,7 @@ Physical integration
 
 The pin edges and layers of both levels are given in Floorplan, clocks and
 power, section Top pins and section Tile pins. ``clk`` is an M7 pin on the
-south edge under the middle of the tile array (x = 631.568 um in run 31). The
+south edge under the middle of the tile array (x = 631.568 um in run 38). The
 top routes signals on M2 to M7, with M7 alone over the tiles, and M8 and M9
 carry power across the whole outline, so the chip must route no signal across
 the block on M1 to M9.
@@ -128,7 +129,7 @@ Tile pins                          At the top
 ``scan_out`` (east, M4)            east-column chain segment (c5)
 =================================  ===========================================================
 
-Every pass-through output comes from one register (151 outputs, run 30), and
+Every pass-through output comes from one register (151 outputs, run 36), and
 every ``scan_out`` leaves through a DLLx1 lock-up latch inside the tile.
 
 Clocks
@@ -149,19 +150,19 @@ buffers in front of each tile column's buffer until the tiles' register
 window meets the west column, and the columns are then aligned to that
 window, the west column at SS and the east column at FF. The lock-up latches
 of the top hang on leaves that the tree builder chooses. This is the trunk of
-``flow/lrj_top/clock.tcl`` and ``flow/lrj_top/cts.tcl`` as committed, and run
-31's. A trunk balanced by construction was tried in run 32 and not kept
+``flow/lrj_top/clock.tcl`` and ``flow/lrj_top/cts.tcl`` as committed, and
+that of the tops of runs 31, 34, 37 and 38. A trunk balanced by construction was tried in run 32 and not kept
 (record Clock at the tile pins and hold at the top).
 
 The constraints drive ``clk`` and ``hclk`` from a BUFx4_ASAP7_75t_R, as every
 input. The port budgets count from the mean clock arrival over all registers,
-which the sign-off command measured on run 31 as follows.
+which the sign-off command measured on run 38 as follows.
 
 ======  ========  ========  ========
 Clock   SS        TT        FF
 ======  ========  ========  ========
-clk     459.5 ps  363.2 ps  311.8 ps
-hclk    114.0 ps  85.1 ps   69.4 ps
+clk     460.0 ps  363.4 ps  311.8 ps
+hclk    117.3 ps  87.4 ps   71.2 ps
 ======  ========  ========  ========
 
 The project's clock check gives the insertion and skew over every ``clk``
@@ -170,13 +171,20 @@ so without the 5% derate. The tile's limit is its share of 275 ps of the
 595 ps, which is tighter than the 350 ps that the requirements give the
 tile alone (section Clock at the tile pins).
 
+On run 37, the same top before its ECO stage, the skew at SS was 109.7 ps,
+over the limit, because the tree builder had hung one flop of the west
+column, ``cons_data_chain[1118]``, directly on a branch buffer, and it
+arrived 32 ps before any other register. The ECO stage of run 38 swaps that
+buffer for its RVT twin of the same footprint (``flow/lrj_top/eco_clock.tcl``),
+which delays its 174 registers by about 19 ps at SS and changes no wire.
+
 ================================  ======  ========  ========  =====
 Figure                            Limit   SS        FF        Run
 ================================  ======  ========  ========  =====
-Insertion in the tile             275 ps  240.6 ps  154.5 ps  33
-Skew in the tile                  80 ps   47.9 ps   35.5 ps   33
-Insertion through the top         595 ps  520.0 ps  354.1 ps  31
-Skew over every ``clk`` register  100 ps  82.3 ps   55.3 ps   31
+Insertion in the tile             275 ps  229.9 ps  142.7 ps  36
+Skew in the tile                  80 ps   39.0 ps   26.6 ps   36
+Insertion through the top         595 ps  511.4 ps  343.6 ps  38
+Skew over every ``clk`` register  100 ps  90.6 ps   59.6 ps   38
 ================================  ======  ========  ========  =====
 
 Clock at the tile pins
@@ -194,32 +202,34 @@ figures below take each arrival midway between early and late.
 =============================================  ===========  ==============  ==============  ==============  ===
 Figure                                         Budget (ps)  SS (ps)         TT (ps)         FF (ps)         Run
 =============================================  ===========  ==============  ==============  ==============  ===
-Arrival at the twelve tile clock pins          320          274.3 to 299.0  218.3 to 240.1  188.6 to 208.2  34
-Spread over the twelve pins                    30           24.7            21.7            19.5            34
-Most a pin arrives after its west neighbour    30           11.1            9.2             7.9             34
-Most a pin arrives before its west neighbour   30           20.4            17.7            15.7            34
-Clock slew at the pins                         see above    20.7 to 21.2    15.6 to 16.2    13.2 to 13.9    34
-Insertion inside the tile, from the views                   171.4 to 227.2  131.8 to 177.6  110.4 to 150.1  33
+Arrival at the twelve tile clock pins          320          274.1 to 298.8  218.2 to 239.9  188.5 to 208.0  38
+Spread over the twelve pins                    30           24.7            21.7            19.5            38
+Most a pin arrives after its west neighbour    30           11.1            9.2             7.9             38
+Most a pin arrives before its west neighbour   30           20.4            17.7            15.7            38
+Clock slew at the pins                         see above    20.2 to 20.9    15.3 to 15.9    13.0 to 13.7    38
+Insertion inside the tile, from the views                   170.6 to 218.5  130.0 to 166.4  107.8 to 139.4  36
 =============================================  ===========  ==============  ==============  ==============  ===
 
-The figures of run 34 come from ``make clock-report``
+The figures of run 38 come from ``make clock-report``
 (``scripts/tile_pin_report.tcl`` and ``scripts/clock_report.py``), which
 times the top with the tile views of each corner, as the Liberty check's
 session does; the clocks check reads the same session at SS and FF. The
-slew is the rising slew, early and late. Run 31, on the same trunk, gave
-the same figures within 0.1 ps.
+slew is the rising slew, early and late. Runs 31 and 34, on the same trunk,
+gave the same arrivals within 0.3 ps.
 
 The top's own registers must fall inside the window of the tiles' registers,
-because the skew limit counts all of them. In run 31, measured against the
-mean of the tiles' registers:
+because the skew limit counts all of them. In run 38, measured against the
+mean of the tiles' registers (``make clock-report``):
 
 ================================================  ========================  ========================
 Registers                                         SS                        FF
 ================================================  ========================  ========================
-Tiles (70,572)                                    449.6 to 520.0 ps,        300.8 to 354.1 ps,
-                                                  mean 489.6 ps             mean 329.5 ps
-West column (11,157)                              mean 40.2 ps earlier      mean 23.2 ps earlier
-East column (3,822)                               mean 0.9 ps earlier       mean 1.9 ps earlier
+Tiles (70,572)                                    447.7 to 511.4 ps,        297.6 to 343.6 ps,
+                                                  mean 478.2 ps             mean 322.0 ps
+West column (11,213)                              420.8 to 504.4 ps,        284.1 to 339.8 ps,
+                                                  mean 27.6 ps earlier      mean 15.4 ps earlier
+East column (3,768)                               480.0 to 505.9 ps,        321.3 to 341.3 ps,
+                                                  mean 9.6 ps later         mean 5.3 ps later
 ================================================  ========================  ========================
 
 Fabric clock
@@ -248,10 +258,10 @@ Earliest arrival at an output pin, FF               30 ps (``hop_earliest``)    
 Clock pin matching between neighbours               30 ps (``pin_match``)       input delay max 230 ps, min 0 ps
 ==================================================  ==========================  ======================================
 
-In the tile's own sign-off (run 33) the outputs met the latest arrival with
-+4.7 ps of setup slack at SS (``jet_out_data[40]``) and the earliest with
-+26.6 ps of hold slack at FF (``jet_out_data[7]``). The inputs met the
-earliest arrival with +9.1 ps of hold slack at FF (``cons_in_data[28]``).
+In the tile's own sign-off (run 36) the outputs met the latest arrival with
++13.1 ps of setup slack at SS (``cons_out_data[41]``) and the earliest with
++20.9 ps of hold slack at FF (``jet_out_data[63]``). The inputs met the
+earliest arrival with +20.0 ps of hold slack at FF (``cons_in_data[19]``).
 
 Hold across a hop depends on matched arrival. The launching register's clock
 follows one tile's pin and the capturing register's clock the other's, and the
@@ -286,15 +296,20 @@ are shorter, because the kit's early pin capacitances are about three quarters
 of the late ones, and one table cannot hold both. The top's constraints
 therefore give the tile instances an early cell derate of 0.91 in place of
 0.95. The Liberty step reports the smallest ratio of early to late delay over
-every output, and 0.95 times that ratio bounds the derate (run 33's tile):
+every output, and 0.95 times that ratio bounds the derate (run 36's tile):
 
-======  ===================================  ============================
-Corner  Smallest early to late ratio         Largest early derate allowed
-======  ===================================  ============================
-SS      0.9603 (``cons_out_valid``, fall)    0.9123
-TT      0.9634 (``cons_out_valid``, rise)    0.9152
-FF      0.9660 (``cons_out_valid``, rise)    0.9177
-======  ===================================  ============================
+======  =====================================  ============================
+Corner  Smallest early to late ratio           Largest early derate allowed
+======  =====================================  ============================
+SS      0.9578 (``cons_out_data[18]``, rise)   0.9099
+TT      0.9602 (``cons_out_data[18]``, rise)   0.9122
+FF      0.9616 (``cons_out_data[18]``, rise)   0.9136
+======  =====================================  ============================
+
+At SS the bound is 0.0001 under the derate of 0.91, so the model's early
+arrival at ``cons_out_data[18]`` can be later than flat timing's by less
+than 0.05 ps (its delay is 328 to 467 ps). Run 33's tile allowed 0.9123 at
+SS.
 
 Each view's ``comment`` line names how its clock-to-output tables were made,
 and a view for use with the derate of 0.91 must say "at the late delay".
@@ -306,25 +321,26 @@ top's own drivers for the tiles' inputs, and by slack for the hops between
 abutted tiles. It reads both sessions with clock reconvergence pessimism
 removal off.
 
-Run 32, a top built on the present views, gave the figures below, each as
-model minus flat (record Liberty views against flat timing). The model is
-pessimistic where a late arrival or a hold required time is positive, and
-where an early arrival, a setup required time or a slack is negative.
+Run 38, the top handed off, gave the figures below, each as model minus
+flat (the project's Liberty check in ``make signoff``; run 37 gave the same
+figures). The model is pessimistic where a late arrival or a hold required
+time is positive, and where an early arrival, a setup required time or a
+slack is negative.
 
 ==================================  ===================  ===================  ===================
 Figure                              SS                   TT                   FF
 ==================================  ===================  ===================  ===================
-Late arrival at an output (136)     -0.66 to +2.72 ps    -1.15 to +2.17 ps    -1.58 to +1.79 ps
-Early arrival at an output (136)    -8.25 to +1.12 ps    -5.60 to +0.02 ps    -4.42 to -0.58 ps
-Setup required at an input (180)    +0.83 to +1.41 ps    +0.89 to +1.12 ps    +0.89 to +0.95 ps
-Hold required at an input (180)     -0.05 to +0.43 ps    +0.24 to +0.58 ps    +0.28 to +0.55 ps
-Setup slack of a hop (1,590)        -2.65 to +1.26 ps    -1.90 to +1.07 ps    -1.48 to +0.94 ps
-Hold slack of a hop (1,590)         -8.25 to +2.11 ps    -6.45 to +0.66 ps    -4.91 to -0.30 ps
-Largest error                       8.25 ps              6.45 ps              4.91 ps
+Late arrival at an output (136)     -0.25 to +2.82 ps    -0.31 to +2.24 ps    -1.35 to +1.90 ps
+Early arrival at an output (136)    -7.93 to +1.96 ps    -5.34 to +0.68 ps    -4.40 to +0.03 ps
+Setup required at an input (180)    +1.28 to +1.62 ps    +1.21 to +1.26 ps    +1.08 to +1.13 ps
+Hold required at an input (180)     +0.30 to +0.74 ps    +0.43 to +0.74 ps    +0.51 to +0.77 ps
+Setup slack of a hop (1,590)        -2.75 to +1.37 ps    -1.96 to +1.15 ps    -1.53 to +1.05 ps
+Hold slack of a hop (1,590)         -7.85 to +2.47 ps    -5.43 to +1.06 ps    -4.44 to +0.08 ps
+Largest error                       7.93 ps              5.43 ps              4.44 ps
 ==================================  ===================  ===================  ===================
 
-The models are thus optimistic by at most 1.41 ps for setup and 2.11 ps for
-hold, both at SS, and otherwise pessimistic for hold by up to 8.25 ps,
+The models are thus optimistic by at most 1.62 ps for setup and 2.47 ps for
+hold, both at SS, and otherwise pessimistic for hold by up to 7.93 ps,
 which a margin-critical hold path between tiles should be timed flat to
 recover. A flat analysis reads ``lrj_top.v`` and ``lrj_tile.v``, with the
 top's SPEF and the tile's SPEF read once under each tile instance. OpenSTA
@@ -377,14 +393,18 @@ The timing of the top as handed off:
 ======================  ===================  ===================  =====
 Figure                  Sign-off command     Flat timing          Run
 ======================  ===================  ===================  =====
-Setup WNS, SS           +30.7 ps             +20.1 ps             31
-Hold WNS, FF            +0.9 ps              +0.9 ps              31
+Setup WNS, SS           +10.2 ps             +10.3 ps             38
+Hold WNS, FF            +8.1 ps              +8.1 ps              38
 ======================  ===================  ===================  =====
 
-The sign-off command times the tiles by their views. The worst hold path at
-FF ends at the D pin of the lock-up latch ``scan_lockup_6`` in both modes
-(run 31). The tile alone met setup with +4.7 ps at SS and hold with +9.1 ps
-at FF (run 33).
+The sign-off command times the tiles by their views. In run 38 the worst
+setup path at SS is the scan hop from ``u_tile_r1_c4/scan_out[2]`` to
+``u_tile_r1_c5/scan_in[2]``, which functional timing at the top still times,
+and the worst hold path at FF, in both modes, ends at the SI
+pin of a framer flop (``entry_q[68]`` of row 0, bank 2, entry 10). In runs
+31 to 34 the worst hold path ended at the lock-up latch ``scan_lockup_6``,
+with about +1 ps. The tile alone met setup with +13.1 ps at SS and hold with +13.4 ps
+at FF (run 36).
 
 Resets
 ------
@@ -424,9 +444,9 @@ west column and never meets a core chain.
 ==============  ================================  ======  ===================  ============================
 Chains          Ports                             Clock   Flops                Contents
 ==============  ================================  ======  ===================  ============================
-Core 0 to 7     ``scan_in[7:0]``,                 clk     5,338 to 5,345       699 or 700 west, 6 x 734 or
-                ``scan_out[7:0]``                                              735 in row 0, 235 or 236 east
-Core 8 to 15    ``scan_in[15:8]``,                clk     5,338 to 5,346       the same through row 1
+Core 0 to 7     ``scan_in[7:0]``,                 clk     5,339 to 5,345       6 x 734 or 735 in row 0, and
+                ``scan_out[7:0]``                                              935 or 936 west and east
+Core 8 to 15    ``scan_in[15:8]``,                clk     5,339 to 5,346       the same through row 1
                 ``scan_out[15:8]``
 Fabric          ``hscan_in``, ``hscan_out``       hclk    187                  every ``hclk`` flop
 Tile            ``scan_in[7:0]``,                 clk     734 (chains 0 to 6)  5,873 flops in all
@@ -454,8 +474,10 @@ falling edge. That gives the next flop half a period of hold margin and costs
 half a period of setup.
 
 The chain lengths are those of the scan shift simulation, which passed
-through all 17 chains of the top's final netlists (run 31) and the 8 chains
-of the tile (run 30).
+through all 17 chains of the top's final netlists (run 38, 85,628 flops) and
+the 8 chains of the tile (run 36). Run 31's chains held 699 or 700 west-column
+and 235 or 236 east-column flops; run 38's split between the two columns
+was not read.
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` high and ``hresetn``
 high. Every clock gate takes ``scan_en`` as its test enable, so the gates pass
@@ -463,8 +485,8 @@ the clock during shift. At the tile, a scan output must reach its pin from
 5,000 to 5,600 ps after the mean clock, half a period after the rising edge
 through the latch, and a scan input allows the same window with 30 ps of pin
 matching on either side. The pass-through ports keep their functional hop
-budgets. Shift-mode timing of the top met with +906.5 ps of setup at SS and
-+0.9 ps of hold at FF (run 31).
+budgets. Shift-mode timing of the top met with +921.0 ps of setup at SS and
++8.1 ps of hold at FF (run 38).
 
 Both modes hold ``scan_en`` constant, so its switching is not timed. It must
 be held low in functional operation, and a test program must let it settle
@@ -526,18 +548,12 @@ events.
 Open items
 ----------
 
-- The tile's hop constraints take the twelve tile clock pins as matched to
-  30 ps, and the budget gives the top 320 ps of insertion to those pins
-  (section Clock at the tile pins). Run 31's trunk, which is the committed
-  one, gave 298.9 ps and 24.7 ps at SS, within both. The tile handed off
-  (run 33) was closed on these constraints; the top built on it (run 34)
-  has not yet been judged, so the clocks check has not yet been run on the
-  pair that is handed off.
 - The top's hold margin at FF is thin (section Constraints).
-- The Liberty views were compared with flat timing at SS, TT and FF on run
-  32's top, which was built on run 30's tile (section Tile timing models).
-  The views of run 33's tile have not yet been compared on a top built with
-  them.
+- The ECO stage's clock fix names one branch buffer of run 38's clock tree
+  (section Core clock). A rebuild whose tree differs stops in that stage
+  with an error, and the clock check must find the fix again.
+- The SS view of run 36's tile allows an early derate of 0.9099, under the
+  0.91 of the constraints (section Tile timing models).
 - An event whose two streams both lose their ``last`` word stays open until
   the next core reset, because the pairing window starts only at a ``last``
   word.
