@@ -136,7 +136,7 @@ the views were written. Stage times, from the stage databases' times::
                                       by the flow's extraction (run 34: +5.0 ps and +1.5 ps)
 
 Its whole sign-off run (``signoff run signoff/lrj_top.toml -j 14``, begun
-at 04:46 UTC) was stopped with the machine before it ended. In a new session
+at 04:46 UTC) was stopped with the machine before it ended. After a restart
 ``make signoff THREADS=8 SIGNOFF_THREADS=14`` found every stage of both
 levels up to date (each stage's input hashes matched its stamp), judged run
 36's tile again (SIGNOFF PASS, 28 checks) and gave run 37 SIGNOFF PASS with
